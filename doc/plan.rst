@@ -1,0 +1,388 @@
+Crinoline-MCR plan
+==================
+
+Crinoline-MCR is the egress multicast replication and partition-enforcement block of a 64-port InfiniBand
+router. The router has eight of these blocks, one for each group of eight egress ports. Ingress sends one
+descriptor per multicast packet while the packet stays in the central shared buffer. The block looks the
+group up in each of its eight egress-port slices, re-reads the packet once for every copy, enforces the
+port's partition table, rewrites the LRH and the VCRC, and streams the copy to the port MAC. A reference
+count per buffer handle tells ingress when the buffer can be reused.
+
+What is seen at the ports and registers is specified in the Crinoline-MCR interface specification. This
+note gives the structure, clocking, floorplan and the budgets behind them.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Contents
+     - Instances
+     - Cells (plan)
+     - SRAMs
+   * - ``mcr_slice``
+     - one egress port, hardened
+     - ``u_slice_0`` to ``u_slice_7``, west to east
+     - 26,000
+     - 6
+   * - ``mcr_top``
+     - descriptor broadcast, reference counts, register port
+     - 1
+     - 16,000 of its own
+     - 48, all in slices
+
+The total is about 224,000 cells. The partition-table depth ``PKEY_ENTRIES`` (16 to 64) is chosen from the
+first placement so that the placed slice comes nearest 26,000 cells.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``core_clk``
+     - 0.909 ns (1.1 GHz)
+     - everything except the register-port handshake
+   * - ``cfg_clk``
+     - 5.0 ns (200 MHz), asynchronous to ``core_clk``
+     - the register-port handshake only
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns, ``scan_en`` and ``scan_mode``
+are held at 1, and no chain mixes clocks.
+
+All configuration state is in the core domain. The ``cfg_clk`` domain holds only the handshake, so a reset
+of ``cfg_clk`` alone never changes configuration.
+
+Each reset is synchronized in its own domain in assertion and in release (``mcr_rst_sync``): two flops with
+asynchronous assertion and synchronous release, then two plain flops. Every other flop has a synchronous
+reset from the last of these, because the ASAP7 scan flop has no asynchronous reset. Synchronizing the
+assertion too matters because an asynchronous assertion reaches the domain's flops at different times: at
+one ``cfg_clk`` edge the request flop could miss the reset and load 1 while some of its address flops saw
+it, and the core would then perform a write with a corrupt address. The top passes the synchronized core
+reset to the slices through a register pipeline, so all eight slices leave reset in the same cycle. The
+slice's ``rst_n`` is therefore synchronous.
+
+The group tables are SRAM and hold random data after power-up. After every core reset each slice writes
+all 1,024 entries as invalid, with correct check bits, four banks in parallel in 256 cycles, and holds
+``bcast_stall`` high meanwhile. Without this, about 14% of unwritten groups would decode as valid with a
+random count and pointer and send up to 512 copies to random LIDs.
+
+Timing is signed off at SS (0.63 V, 100 C) for setup and hold and at FF for hold, with 5% OCV, and an
+uncertainty of 30 ps for setup and 8 ps for hold on every clock.
+
+Packet length
+-------------
+
+``desc_length`` is the stored packet length, LRH through ICRC plus the received two-byte VCRC. InfiniBand
+packets are whole 4-byte words through the ICRC, so the length ``L`` is always 2 modulo 4. The slice reads
+``ceil(L/64)`` beats, computes the VCRC over bytes 0 to ``L-3`` and overwrites bytes ``L-2`` and ``L-1``.
+Because ``L - 2`` is a multiple of 4, the VCRC never straddles two beats. The top rejects any other length
+(counted, the handle returned as for no copies) because the VCRC position would be undefined.
+
+Descriptor path and reference counts
+------------------------------------
+
+Every slice processes every descriptor in lock step.
+
+.. list-table:: Count path
+   :header-rows: 1
+
+   * - Cycle
+     - Where
+     - Step
+   * - T0
+     - top, north middle
+     - descriptor accepted into the input register; busy and length checks
+   * - T1
+     - band
+     - broadcast register, one per half of the strip
+   * - T2
+     - slice
+     - ``bcast_*`` input register, group SRAM address
+   * - T3
+     - slice
+     - group SRAM read, SEC-DED decode
+   * - T4
+     - slice
+     - ``cnt_*`` output register
+   * - T5
+     - band
+     - return register at the slice tap
+   * - T6
+     - top, middle
+     - return register
+   * - T7
+     - top
+     - sum of eight counts
+   * - T8
+     - top
+     - reference count updated
+
+The count reaches the reference count at T8, inside the bound of 10 cycles. The second return register
+(T6) is needed because the far slices are about 430 um from the middle of the band, and the wire plus an
+eight-way sum in one cycle takes 770 to 1,070 ps against 909 ps.
+
+.. list-table:: Release path
+   :header-rows: 1
+
+   * - Cycle
+     - Where
+     - Step
+   * - R0
+     - slice
+     - ``rel_*`` output register
+   * - R1
+     - band
+     - return register at the slice tap
+   * - R2
+     - top
+     - release input register, one-hot decode
+   * - R3
+     - top
+     - count updated, zero found, free-pending bit set
+   * - R4
+     - top
+     - round-robin encoder, ``free_*`` output register
+
+A handle returns at R4, inside the bound of 6 cycles. Each reference count is a signed 14-bit value with a
+``counted`` flag, because releases can arrive before the count. Each count absorbs the summed count and all
+eight releases in one cycle: each release is decoded to one-hot, and each handle subtracts the number of
+matching releases. A handle is free when ``counted`` is set and the value is zero.
+
+Up to nine handles can become free in one cycle, so a 128-bit free-pending vector holds them and returns
+one per cycle, searching round robin from the handle after the last one returned. A fixed-priority encoder
+would starve a high handle while low handles with zero-count groups free in every cycle.
+
+Each handle also has a ``busy`` bit from acceptance at T0 until ``free_handle`` returns it. ``counted`` is
+set only at T8, so without ``busy`` a handle reused three cycles after its first descriptor would pass the
+ingress check and later be freed twice.
+
+Flow control: a slice raises ``bcast_stall`` (registered) when its 16-entry work queue could overflow with
+the descriptors still in flight. After the first cycle in which a slice's stall is high, at most five more
+descriptors reach it: the one at T1, the one at T0, and up to three accepted before the stall, seen through
+the band's register, lowers ``desc_ready``.
+
+Top and slice connections
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signals
+     - Dir (slice)
+     - Edge
+     - Behaviour
+   * - ``bcast_valid``, ``bcast_slot``, ``bcast_group``, ``bcast_handle``, ``bcast_length``, ``bcast_pkey``
+     - in
+     - north
+     - One descriptor a cycle. ``bcast_slot`` marks an empty cycle that a waiting group-table access may use.
+   * - ``cnt_valid``, ``cnt_count[9:0]``
+     - out
+     - north
+     - One count for every descriptor, two cycles after the slice's input register.
+   * - ``rel_valid``, ``rel_handle[6:0]``
+     - out
+     - north
+     - One release per copy, at most one a cycle.
+   * - ``bcast_stall``
+     - out
+     - north
+     - Flow control, and high during reset and the group-table initialization.
+   * - ``ring_in_*``, ``ring_out_*``
+     - in, out
+     - west, east
+     - Configuration ring: valid, resp, write, ``addr[15:0]``, ``data[31:0]``.
+   * - ``sb_*``, ``axis_*``
+     - out, in
+     - north, south
+     - Straight to the top's pins above and below the slice.
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - west, east
+     - 16 chains through the slice.
+
+The configuration ring starts at the ring master at the west end of the band, passes through slices 0 to
+7, and returns along the band. The master sends one request at a time. The addressed slice consumes it,
+performs it and puts the response on the ring, so the band carries no per-slice read-data buses. A
+group-table access waits in its ring stop for the first broadcast slot after it arrived. The master asks
+the descriptor input for a slot once the request can have reached slice 7, and again every 16 cycles until
+the response returns, because a slot that passes during the initialization is not used.
+
+Register-port crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ``cfg_clk`` side loads write, address and data into its own flops only in the cycle it forwards a
+request, and raises a request level. These flops have no reset, so a ``cfg_clk`` reset cannot change them
+half-way. The core takes the request from them once its synchronized request level is high, it is out of
+reset, and it is not busy. It performs the access, holds the read data and raises its done level. The
+``cfg_clk`` side then captures the read data, raises ``cfg_ack`` and drops the request level at once. The
+core clears busy and done together once it sees the level low. The ``cfg_clk`` side forwards a new request
+only when the synchronized busy and done levels are both low, after a reset of either domain too, so an
+acknowledge always answers its own request. A core reset before the ``cfg_clk`` side has seen done lets the
+core perform the access again after the reset. Every register write is idempotent, so this is harmless.
+
+Slice
+-----
+
+Memories, behind wrappers ``mcr_sram_256x34`` and ``mcr_sram_256x64``:
+
+- Group table: 4 x ``fakeram7_256x34``, bank ``group[9:8]``, address ``group[7:0]``. The word is valid,
+  copy count (10 bits), list pointer (9 bits), 7 reserved bits and 7 check bits.
+- Copy table: 2 x ``fakeram_256x64``, bank ``index[8]``. The word is DLID, SLID, SL, bit 36 (reserved in
+  A0, "full members only" in B0), 20 reserved bits and 7 check bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``mcr_group_lookup``
+     - ``bcast_*`` register, group SRAMs, SEC-DED, ``cnt_*``, work-queue push, initialization
+   * - ``mcr_work_queue``
+     - 16 descriptors with a count above 0, ``bcast_stall``
+   * - ``mcr_copy_fetch``
+     - copy SRAMs, SEC-DED, up to 4 copies ahead of the launch
+   * - ``mcr_copy_path``
+     - the copy path below, from the copy stream to the MAC
+   * - ``mcr_pkey_table``
+     - ``PKEY_ENTRIES`` partition keys in flops, match
+   * - ``mcr_launch``
+     - launch decision, drops and their releases, rewrite fields into a 10-entry FIFO beside the data
+   * - ``mcr_read_request``
+     - per-beat ``sb_req_*``, credits, outstanding reads
+   * - ``mcr_landing``
+     - 10 x 512-bit entries, clock-gated per entry
+   * - ``mcr_lrh_rewrite``
+     - DLID, SLID, SL, and VL from the 16-entry SL-to-VL table
+   * - ``mcr_vcrc``
+     - VCRC over LRH through ICRC, restarted by a first-beat flag, inserted in the last beat
+   * - ``mcr_axis_out``
+     - two-entry skid buffer, ``axis_*``
+   * - ``mcr_slice_regs``
+     - ring stop, tables, counters, status (one bit reserved for B0)
+
+A copy releases its handle when its last beat has landed, or when it is dropped. Launch never waits for
+the VCRC engine: a first-beat flag travels with each beat and restarts the VCRC state, so copies pass
+through one engine back to back. The partition match is registered before the launch decision. The two
+critical cones of the slice are that launch decision and the VCRC seam where one copy's last beat is
+followed by the next copy's first beat.
+
+Landing depth
+~~~~~~~~~~~~~
+
+With ``sb_rd_data`` registered at the slice edge, a landing entry is held from its request to its exit
+for the read latency L plus 4 cycles (request register, input register, landing write, rewrite and VCRC
+entry). At the largest latency of 6 cycles that is 10 cycles, so one beat a cycle needs ten entries. With
+eight, a long copy ran at 8 beats in 10 cycles, about 450 Gb/s with idle cycles inside the copy.
+
+Throughput
+~~~~~~~~~~
+
+One 64-byte beat a cycle at 1.1 GHz is 563 Gb/s against a 400 Gb/s port. The gap between copies is at most
+one cycle because launch runs up to four copies ahead and depends only on the registered partition match,
+landing space and credits, and because each copy's rewrite fields travel in a 10-entry FIFO beside its data
+rather than in the fetch's look-ahead, which would free them only L + 3 cycles after launch.
+
+Floorplan
+---------
+
+The requirement counts cells as placed, so the slice is sized on placed cell area. Scan, hold buffers on the
+SRAM inputs and repair add 8 to 24% to the synthesized area.
+
+.. list-table:: First estimate, to be replaced by the placed figures
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Placed standard-cell area per slice
+     - about 5,600 um2
+   * - SRAM area per slice
+     - 4 x 8.93 x 42 + 2 x 16.72 x 42 = 2,905 um2
+   * - Slice area at 50% utilization
+     - (5,600 + 2,905) / 0.5 = 17,010 um2, about 108 x 156 um
+   * - Die
+     - 8 x 108 + 7 x 5 = 899 um of slices, about 905 x 181 um at 5:1
+   * - Band
+     - about 20 um between the north edge and the slices
+
+The block is a strip between the shared buffer (north) and the MAC column (south). The slices sit side by
+side along the south edge with channels of 5 um (at most 10 um). The band between the north edge and the
+slices holds the top's logic and carries the east-west buses: the descriptor broadcast, the count and
+release returns, the ring return and the reset pipeline. Only the band can carry them, because the slices
+use M1 to M6 and M7 runs north-south. The reference counts and the descriptor and free-handle pins sit at
+the middle of the band, so no slice is more than about 450 um away. The register port sits at the west end.
+Each slice's shared-buffer wires cross the band on M5 and M7 to pins directly above it, and its AXI4-Stream
+pins lie directly below it.
+
+Inside the slice the SRAMs line the west and east edges, three a side with their pins facing the centre
+(the west column mirrored), group banks nearest the north edge. The 512-bit datapath runs down the middle
+from the landing buffer at the north edge to the skid buffer at the south edge. The top's channels and
+margins carry hard placement blockages.
+
+Power
+-----
+
+- Slice: M1 and M2 follow-pin rails, M5 and M6 straps, M5 straps across the SRAMs' M4 supply pins, supply
+  pins on M6.
+- Top: M8 and M9 straps over the whole die, stacked through M7 onto the slices' M6 straps and the band's
+  grid. M7 carries signals between the power stacks.
+- The grid is fed from flip-chip bumps on M9, taken as 16 um pads at a 50 um pitch for each rail. The top's
+  IR analysis feeds the grid at the bumps only.
+- The static drop limit of 3% per rail is split as 0.5% inside the slice (its M6 pins to its cells) and 2.5%
+  from the bumps to the slice pins and band cells, because the drops of the two levels add. The SRAMs alone
+  draw about 1.8 W/mm2 over a slice, at the estimated 4 mW per 256x34 and 6 mW per 256x64, so the top's
+  share is the larger one.
+
+Layers and threshold voltages
+-----------------------------
+
+Slices route on M1 to M6 and the top adds M7. M8 and M9 carry power only. LVT is the main threshold voltage.
+SLVT is kept to at most 25% of cells and used only on paths that need it.
+
+Test and spare cells
+--------------------
+
+- Full scan with muxed-D flops and clock gates whose test enable is ``scan_en``. A slice has 16 chains from
+  its west edge to its east edge, each ending in a lockup latch. The top links the eight slices' chains in
+  series (chains 0 to 15), and adds two chains for its own core flops and one for its ``cfg_clk`` flops. No
+  chain ends on a synchronizer's first stage.
+- Spare clusters (scan flops and a mix of gates, inputs tied) are placed after global placement on a grid of
+  30 um in the slice and along the band, for at least 2% of each level's cell area. A node that falls on an
+  SRAM moves to its edge. A 30 um grid leaves every point within 21.2 um of a node, which leaves about
+  3.8 um for the cluster's own size inside the 25 um reach. The project's check measures every point of
+  the die against the spare flops of both levels.
+
+Revision B0
+-----------
+
+Both changes are in the slice, so one metal-only ECO on the slice's routed database serves all eight copies.
+
+1. "Full members only": a copy whose entry has bit 36 set is dropped when the packet's P_Key bit 15 is 0.
+   The term joins the launch decision right behind the partition match. A0 already carries, with each copy
+   through the copy fetch to the launch decision's input register, both the corrected bit 36 and the
+   packet's P_Key bit 15, and keeps both through synthesis. Carrying only bit 36 would not do: the fetch
+   runs up to four copies ahead, so the P_Key in the launch stage's neighbourhood can belong to a later
+   packet, and the ECO could only add flops there.
+2. A sticky per-slice status bit (bit 5), set when a valid group entry reads a zero copy count and cleared
+   by writing one. A0 already decodes the valid and zero-count terms and has the status register's
+   write-one-to-clear strobe and read select. The new flop is a spare scan flop on its local clock leaf and
+   scan chain.
+
+The RTL change is a patch in ``eco/``. B0 is proved equivalent to the patched RTL, signed off again at slice
+and top with its frozen table, and compared with A0's GDS layer by layer.
+
+Verification
+------------
+
+- The specification and a transaction-level reference model in SystemVerilog come first. The model computes
+  every expected copy, count, drop, counter and free handle.
+- One self-checking top-level testbench, written from the specification by an author other than the RTL's,
+  with a shared-buffer model (latency, credits) and MAC models (back-pressure). A sustained workload run
+  gives the activity for power and prints ``egress_gbps`` and ``copy_gap_cycles``.
+- The handle life cycle is model-checked in Murphi, with one model of the messages and one of the
+  reference-count pipeline cycle by cycle, at two slices and two handles.
