@@ -37,8 +37,8 @@ Clocks and resets
      - Register-port reset, active low, asynchronous. Hold low for at least 4 ``cfg_clk`` cycles.
 
 Both resets are synchronized inside the block in assertion and in release, so the logic of a domain enters
-and leaves reset at one clock edge. Assertion takes effect within 4 cycles of the domain's clock and release
-within 8.
+and leaves reset at one clock edge. Assertion takes effect within 6 cycles of the domain's clock and release
+within 10.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -51,7 +51,9 @@ Core reset alone
   This takes 256 cycles. ``desc_ready`` stays low, and register accesses to the group tables wait, until
   it ends. The copy tables keep their contents.
 - While the core is in reset or initializing, ``desc_ready``, ``free_valid``, ``sb_ready``,
-  ``sb_req_valid`` and ``axis_tvalid`` are low, and ``cfg_ack`` does not rise. ``desc_ready`` is high no
+  ``sb_req_valid`` and ``axis_tvalid`` are low. While the core is in reset no register access is taken, and
+  while it initializes no group-table access is taken. ``cfg_ack`` can still rise during a core reset for an
+  access that the core finished before the reset, with that access's read data. ``desc_ready`` is high no
   later than 300 cycles after ``core_rst_n`` rises, when no slice stalls.
 - Ingress, the shared buffer and the port MACs must be reset with the core domain. A MAC must discard a copy
   that was cut short by the reset, and the shared buffer must discard requests and read data of the slices
@@ -258,7 +260,8 @@ The VCRC is the CRC-16 with polynomial 0x100B, taken least significant bit first
 
 Throughput: while the MAC holds ``axis_tready`` high and the buffer grants a credit each cycle with a latency
 of 4 to 6 cycles, each slice sends one beat in every cycle of a copy, and at most one idle cycle between two
-copies. Beats held while ``axis_tready`` is low keep their values.
+copies. A copy that is dropped may add one idle cycle. Beats held while ``axis_tready`` is low keep their
+values.
 
 Free-handle interface
 ---------------------
@@ -283,6 +286,8 @@ count. Releases may arrive before the count. A descriptor with no copies returns
 - The block returns at most one handle per cycle. Handles that become free together wait in a pending set,
   searched round robin from the handle after the last one returned, so no handle waits more than 128 cycles.
 - When no other handle is pending, a handle is returned within 6 cycles of its last release leaving a slice.
+  A slice sends one release a cycle. A copy's release for its last landed beat goes first, and releases of
+  dropped copies wait for a free cycle.
   Seen at the ports, ``free_valid`` rises no more than 9 cycles after the ``sb_rd_valid`` that carried the
   last beat of its last copy, and no more than 14 cycles after acceptance for a descriptor with no copies.
 - A handle whose last copy was dropped returns within the same bounds counted from the drop; a drop is not
@@ -406,8 +411,8 @@ address in ``cfg_addr[11:0]``.
      - Group-table entry ``g``, 0 to 1,023, in the group-entry layout.
    * - ``0x800 + 2i``
      - RW
-     - Copy-table entry ``i``, bits ``[31:0]``. A write is staged and takes effect with the next write of the
-       entry's upper word.
+     - Copy-table entry ``i``, bits ``[31:0]``. A write is staged and takes effect with the next write of an
+       upper word. The staged word is kept until the next lower-word write, across a core reset too.
    * - ``0x801 + 2i``
      - RW
      - Copy-table entry ``i``, bits ``[56:32]`` in ``[24:0]``. A write commits the whole entry with the
@@ -449,7 +454,7 @@ Where requests meet
      - The access is performed after the reset ends (a group-table access after the initialization),
        against reset values, and then acknowledged. An access that the core had performed but not yet acknowledged may be
        performed again. Every write is idempotent, so the result is the same. A staged copy-table lower word
-       is cleared by the reset.
+       is kept across the reset, and a commit does not clear it.
    * - Register-port reset during an access
      - See "Register-port reset alone".
    * - An access in the first cycle after either reset ends

@@ -64,8 +64,10 @@ reset from the last of these, because the ASAP7 scan flop has no asynchronous re
 assertion too matters because an asynchronous assertion reaches the domain's flops at different times: at
 one ``cfg_clk`` edge the request flop could miss the reset and load 1 while some of its address flops saw
 it, and the core would then perform a write with a corrupt address. The top passes the synchronized core
-reset to the slices through a register pipeline, so all eight slices leave reset in the same cycle. The
-slice's ``rst_n`` is therefore synchronous.
+reset to the slices through a register pipeline, and takes its own core reset from the same depth of that
+pipeline, so the whole core domain, all eight slices included, enters and leaves reset at one edge. The
+slice's ``rst_n`` is therefore synchronous. The stall path resets to "stalled", so ``desc_ready`` stays low
+until every slice has finished its initialization.
 
 The group tables are SRAM and hold random data after power-up. After every core reset each slice writes
 all 1,024 entries as invalid, with correct check bits, four banks in parallel in 256 cycles, and holds
@@ -223,8 +225,12 @@ reset, and it is not busy. It performs the access, holds the read data and raise
 ``cfg_clk`` side then captures the read data, raises ``cfg_ack`` and drops the request level at once. The
 core clears busy and done together once it sees the level low. The ``cfg_clk`` side forwards a new request
 only when the synchronized busy and done levels are both low, after a reset of either domain too, so an
-acknowledge always answers its own request. A core reset before the ``cfg_clk`` side has seen done lets the
-core perform the access again after the reset. Every register write is idempotent, so this is harmless.
+acknowledge always answers its own request. The synchronizers have no reset, so right after a ``cfg_clk``
+reset they still show what the core is doing. A core reset before the ``cfg_clk`` side has seen done lets
+the core perform the access again after the reset. Every register write is idempotent, so this is harmless:
+the read-data hold register and the copy table's staged lower word have no reset, and a commit does not
+clear the staged word. For the same reason an access that the core finished just before a core reset can be
+acknowledged during it, with its own read data.
 
 Slice
 -----
@@ -283,7 +289,7 @@ eight, a long copy ran at 8 beats in 10 cycles, about 450 Gb/s with idle cycles 
 Throughput
 ~~~~~~~~~~
 
-One 64-byte beat a cycle at 1.1 GHz is 563 Gb/s against a 400 Gb/s port. The gap between copies is at most
+One 64-byte beat a cycle at 1.1 GHz is 563 Gb/s against a 400 Gb/s port. The gap between copies that pass enforcement is at most
 one cycle because launch runs up to four copies ahead and depends only on the registered partition match,
 landing space and credits, and because each copy's rewrite fields travel in a 10-entry FIFO beside its data
 rather than in the fetch's look-ahead, which would free them only L + 3 cycles after launch.
@@ -354,7 +360,9 @@ Test and spare cells
 - Spare clusters (scan flops and a mix of gates, inputs tied) are placed after global placement on a grid of
   30 um in the slice and along the band, for at least 2% of each level's cell area. A node that falls on an
   SRAM moves to its edge. A 30 um grid leaves every point within 21.2 um of a node, which leaves about
-  3.8 um for the cluster's own size inside the 25 um reach. The project's check measures every point of
+  3.8 um for the cluster's own size inside the 25 um reach. Beside the SRAM columns the nodes that move to
+  the edge leave a point in a channel up to 24.4 um away, so along the inner edges of the SRAM columns the
+  node pitch is 7.5 um, which brings the worst case to 21.1 um. The project's check measures every point of
   the die against the spare flops of both levels.
 
 Revision B0

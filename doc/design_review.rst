@@ -1,0 +1,237 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through the requirements and the plan:
+ordinary operation, limits, errors and mode changes, and the budgets. Each row gives the failing case, its
+severity, the fix now in the plan and the test or run that covers it. L is the shared-buffer read latency,
+4 to 6 cycles. A "covered by" entry that names a bench run refers to a run of the top-level testbench.
+Where the cover is not in place yet, the row says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - Launch waited for a registered "VCRC engine free" flag, and reads start only after launch, so the next
+       copy's first beat came L + 4 to L + 6 cycles after the last one: one-beat copies ran at 43 to 63 Gb/s.
+     - A first-beat flag travels with each beat and restarts the VCRC state. Launch depends only on the
+       partition result, landing space and credits.
+     - not yet
+   * - DR-2
+     - high
+     - With eight landing entries an entry is held L + 4 = 10 cycles at L = 6, so a long copy ran at 8 beats in
+       10 cycles (about 450 Gb/s) with idle cycles inside the copy.
+     - Ten landing entries.
+     - not yet
+   * - DR-3
+     - medium
+     - Rewrite fields came only from the fetch's 4-copy look-ahead, freed at launch + L + 3, so one-beat copies
+       came 2.5 to 3 cycles apart.
+     - Each launched copy's rewrite fields go into a 10-entry FIFO beside the data.
+     - not yet
+   * - DR-4
+     - medium
+     - A fixed-priority free-handle encoder at one descriptor a cycle: low handles with zero-count groups free
+       every cycle, and a high handle freed with them is never returned.
+     - Round-robin search from the handle after the last one returned, at most 128 cycles of wait.
+     - not yet
+   * - DR-5
+     - medium
+     - The group-table access slot was broadcast 3 to 4 cycles after the request, but the ring takes 8 or more
+       cycles to reach slice 7. The slot passed unused and ``cfg_ack`` never rose.
+     - The ring stop holds the access until the first slot after it arrives; the master asks for a slot after
+       the ring's forward latency, and again every 16 cycles.
+     - not yet
+   * - DR-6
+     - high
+     - A ``cfg_rst_n`` pulse during a slice read, then a write in the first cycle after it: the core's late
+       acknowledge answered the write with the old read data, and the write was never made.
+     - The core takes address and data when it takes a request and returns busy and done levels through
+       synchronizers; the ``cfg_clk`` side forwards only while both read low, after either reset too.
+     - not yet
+   * - DR-7
+     - high
+     - The buffer sent credits as it left reset; the slices left reset later and dropped them for good.
+     - Registered ``sb_ready`` per slice; the buffer sends credits only after it sees ``sb_ready``.
+     - not yet
+   * - DR-8
+     - high
+     - B0 change 1 needed bit 36 beside each copy through four fetch entries and a pipeline register, at
+       least five new flops, where B0 allows one.
+     - A0 carries the corrected bit 36 to the launch decision's input register, kept through synthesis, and
+       the launch cone keeps room for one more term. See also DR-16.
+     - not yet
+   * - DR-9
+     - medium
+     - A core reset in the middle of a copy: ``axis_tvalid`` falls without ``tlast``, and a MAC that is not
+       reset appends the next copy to the fragment.
+     - The port MACs are reset with the core domain, as the specification states.
+     - not yet
+   * - DR-10
+     - medium
+     - Ingress reused a handle three cycles after its first descriptor. ``counted`` is set only at T7, so the
+       second descriptor passed the check, and the handle was later freed twice.
+     - A ``busy`` bit per handle from acceptance until ``free_handle`` returns it.
+     - not yet
+   * - DR-11
+     - medium
+     - A double-bit error made a group entry read as valid with count 0, which would set the B0 zero-count flag
+       on a memory error.
+     - A double-bit error makes the entry read as invalid.
+     - not yet
+   * - DR-12
+     - medium
+     - The slice was sized on synthesized cells, but cells count as placed; repair and hold buffers add 8 to
+       24% and took the planned outline to 53 to 58% utilization.
+     - The slice is sized on placed area and ``PKEY_ENTRIES`` is chosen against the placed count.
+     - not yet
+   * - DR-13
+     - medium
+     - With 50 um bumps the SRAMs alone give about 1.5% of drop at the top, and logic takes it to 2.1 to
+       2.3%, over a 2.0% share.
+     - The 3% is split as 0.5% in the slice and 2.5% at the top.
+     - not yet
+   * - DR-14
+     - medium
+     - A 35 um spare grid reaches 24.75 um only at its nodes; a 3 um cluster puts the flop about 26 um away,
+       and the top's channels and margins were 150 um from any spare.
+     - A 30 um grid, nodes on SRAMs moved to their edge, hard blockages in the top's channels and margins,
+       and a check over every point of the die.
+     - not yet
+   * - DR-15
+     - medium
+     - The count return from the far slices (about 430 um of band) and the eight-way sum in one cycle took
+       770 to 1,070 ps against 909 ps.
+     - A second return register in the middle of the band; the count reaches the reference count at T8.
+     - not yet
+
+Second review
+-------------
+
+These cases were found by reading the plan and the requirements. Each held for the plan as it stood, and
+the plan now carries the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-16
+     - high
+     - The partition match is reduced to one registered bit before launch, and the fetch runs up to four
+       copies ahead. A packet with P_Key 0x7FFF and a copy with bit 36 set waits at launch while the fetch
+       is on a packet with 0xFFFF, so a gate-only B0 change would see the wrong P_Key and send a copy that
+       must be dropped.
+     - A0 carries the packet's P_Key bit 15 beside bit 36 to the launch decision's input register, and keeps
+       both through synthesis.
+     - not yet
+   * - DR-17
+     - high
+     - The group tables are SRAM and start with random contents. A random 34-bit word decodes as clean or
+       correctable with probability 35/128, and half of those are valid, so about 140 unwritten groups per
+       slice would send up to 512 copies to random LIDs.
+     - Every slice writes all 1,024 group entries as invalid after each core reset (256 cycles), with
+       ``desc_ready`` low and group-table accesses waiting meanwhile.
+     - not yet
+   * - DR-18
+     - high
+     - The reset synchronizer's output falls asynchronously into synchronously reset flops. At the edge
+       where the register port forwards a write, the request flop can miss the reset and load 1 while some
+       address and data flops load 0, and the core then writes wrong data to a wrong address.
+     - Reset assertion is synchronized too (two plain flops after the synchronizer), and the ``cfg_clk``
+       side's address and data flops have no reset and load only when a request is forwarded.
+     - not yet
+   * - DR-19
+     - medium
+     - ``desc_length`` did not say whether it counts the VCRC. If it does not, a packet of 64 bytes through the
+       ICRC fills its beat and the VCRC needs a beat that was never read; if the RTL and ingress disagree,
+       the old VCRC is covered and another appended.
+     - ``desc_length`` counts the stored VCRC, is 2 modulo 4, and is checked at the top. The VCRC covers
+       bytes 0 to L-3 and replaces bytes L-2 and L-1, always within one beat.
+     - not yet
+
+Review of the changed plan
+--------------------------
+
+The changes above (initialization, reset assertion, packet length, the P_Key bit for B0) and the register
+crossing, ring and flow-control rules were reviewed again, with only the requirements and the changed plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-20
+     - high
+     - With reset synchronizers for busy and done, a ``cfg_clk`` reset made them read 0 for two cycles while
+       the core still held a group-table write during the initialization. A read of 0x0000 in the first
+       cycle after the reset was forwarded, and was acknowledged with the write's read data.
+     - The busy and done synchronizers have no reset, so the ``cfg_clk`` side sees the core's real state
+       right after its own reset.
+     - not yet
+   * - DR-21
+     - high
+     - The core raised done for a read and ``core_rst_n`` fell 0.5 ns later. A ``cfg_clk`` edge had already
+       sampled done, so the ``cfg_clk`` side captured read data that the reset had cleared.
+     - The read-data hold register has no reset. The specification allows the acknowledge of an access
+       finished before a core reset to rise during it.
+     - not yet
+   * - DR-22
+     - medium
+     - A copy-table commit repeated after a core reset used a staged lower word that the reset had cleared,
+       so a good entry became DLID 0, SLID 0 with correct check bits.
+     - The staged lower word has no reset and a commit does not clear it.
+     - not yet
+   * - DR-23
+     - medium
+     - The top's own logic took its reset two edges before the slices, so ``axis_tvalid`` was still driven four
+       cycles into a reset, and ``desc_ready`` could rise while the slices were still initializing.
+     - The top takes its core reset from the same pipeline depth as the slices, the stall path resets to
+       stalled, and the specification's bounds are 6 cycles for assertion and 10 for release.
+     - not yet
+   * - DR-24
+     - medium
+     - One-beat copies D1 (passes), D2 (3 copies, all dropped), D3 (passes) left 3 idle cycles between D1's
+       and D3's copies, and drop releases could delay a landed release, breaking the free-handle bound.
+     - Landed releases go first on the release port. The specification lets each dropped copy cost one
+       cycle; the gap bound holds for copies that pass.
+     - not yet
+   * - DR-25
+     - medium
+     - Beside the copy SRAMs, a point in the centre of a 5 um channel was 24.4 um from the nearest spare node
+       on a 30 um grid, which left 0.6 um for the cluster.
+     - A node pitch of 7.5 um along the inner edges of the SRAM columns (worst case 21.1 um).
+     - not built yet
+   * - DR-26
+     - low
+     - The specification said that ``cfg_ack`` does not rise during the initialization, though only
+       group-table accesses wait then.
+     - The sentence now names group-table accesses only.
+     - specification
+
+The review also worked these cases, which held: the initialization ends about 267 cycles after reset, within
+300; the 14% of random group words that decode as valid; the VCRC position for every legal length (the 65
+lengths with L = 2 modulo 64 leave a last beat that holds only the VCRC, which needs a directed test); the
+length limits against the port widths; the stall loop (five descriptors after a stall, threshold at most 8
+free entries); the count, release and free latencies (T8, 4 cycles from release to the free register, at
+most 7 cycles from the last ``sb_rd_valid``, 9 for no copies); ten landing entries; a ``cfg_clk`` reset with a
+request not yet taken; a slot that passes during the initialization; the two flops for B0 change 1; the
+floorplan at 899 um of slices in a 905 x 181 um die; pin pitch on the slice edges; band tracks; and SRAM power
+density of 1.66 W/mm2 over a slice.
