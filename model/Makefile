@@ -1,0 +1,4 @@
+.PHONY: model
+
+model:
+	sh run.sh
