@@ -1,0 +1,19 @@
+# TOOL COMMANDS
+# The Makefile runs every step through these variables, so a change of tools stays in this file.
+
+SYNTH_TOOL   ?= gatesyn
+PNR_TOOL     ?= laypnr
+VIEW_TOOL    ?= openroad
+
+# Synthesis reads its settings from the environment that the Makefile exports.
+SYNTHESIZE    = $(SYNTH_TOOL) tools/synth.tcl
+
+# Place and route runs one stage script and exits; a Tcl error ends it with status 1.
+PLACE_ROUTE   = $(PNR_TOOL) -no_splash -exit
+
+# Pictures and the project's own checks run in the open tool, which reads DEF but not the
+# place-and-route tool's database.
+VIEW          = QT_QPA_PLATFORM=offscreen $(VIEW_TOOL) -no_splash -no_init -threads 4 -exit
+
+# Versions enter every stage key, so a new tool release redoes the stages.
+TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version 2>&1 | head -1; $(PNR_TOOL) -version 2>&1 | head -1)
