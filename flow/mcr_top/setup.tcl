@@ -1,0 +1,33 @@
+# OUTLINE
+# Eight slices side by side along the south edge, west to east, with channels of 5.022 um (93
+# sites), and a band between the slices and the north edge for the top's own logic. The die is
+# 5:1 and made of whole rows and sites.
+set slice_master         mcr_slice
+set slice_count          8
+set slice_channel        5.022
+set die_width            955.800
+set die_height           191.160
+set core_margin          1.080
+
+# PINS
+# The shared-buffer pins of each slice lie above it on the north edge, its stream pins below it
+# on the south edge. Descriptors, free handles, clock and reset take the middle of the north
+# edge, and the register port and test ports the west end of the band.
+set per_slice_ports      {sb_* axis_*}
+set middle_window        30.0
+set middle_ports         {desc_* free_* core_clk core_rst_n}
+set west_ports           {cfg_* scan_*}
+set vertical_pin_layers   {M5 M7}
+set horizontal_pin_layers {M4 M6}
+
+# LAYERS
+set min_routing_layer    M2
+set max_routing_layer    M7
+set supply_pin_layer     M9
+
+# TAPS
+set tap_master           TAPCELL_ASAP7_75t_L
+set tap_distance         25
+
+# PLACEMENT
+set place_density        0.60
