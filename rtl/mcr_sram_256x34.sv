@@ -1,0 +1,21 @@
+// Group-table SRAM wrapper around the kit's fakeram7_256x34 macro.
+module mcr_sram_256x34 (
+  input  logic        clk,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [33:0] wdata,
+  output logic [33:0] rdata
+);
+
+  // Read data is valid only in the cycle after ce, and is not held
+  fakeram7_256x34 u_ram (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
