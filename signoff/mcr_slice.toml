@@ -1,0 +1,95 @@
+include = "signoff/mcr_slice.limits.toml"
+design = "designs/mcr_slice.json"
+
+[files]
+synth = "build/flow/mcr_slice/synth/mcr_slice.v"
+def = "build/flow/mcr_slice/final.def"
+gds = "build/flow/mcr_slice/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/mcr_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mcr_slice_shift.sdc"]
+
+# MEMORIES
+# The kit's models OR a write into the old word, so the project's models stand in.
+[[macro]]
+name = "fakeram7_256x34"
+model = ["tb/models/fakeram7_256x34.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by script after synthesis, and the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the test-mode input is held by the tester and read by no cell, because the clock gates take scan_en and the resets have no test bypass"
+
+# PORT BUDGETS
+# The top's budgets, or the band's share of each path, plus the wire to the slice pin and the skew
+# between the two levels
+[[timing.port]]
+name = ["sb_*"]
+modes = ["func"]
+input_ns = [0.0, 0.480]
+output_ns = [0.0, 0.480]
+
+[[timing.port]]
+name = ["axis_*"]
+modes = ["func"]
+input_ns = [0.0, 0.390]
+output_ns = [0.0, 0.390]
+
+[[timing.port]]
+name = ["slice_id*", "bcast_*", "cnt_*", "rel_*", "ring_*"]
+modes = ["func"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = ["rst_n", "scan_en", "scan_mode"]
+modes = ["func"]
+input_ns = [0.0, 0.350]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.680]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.250]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 5.400]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 4.700]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.050]
+output_ns = [0.0, 5.050]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
