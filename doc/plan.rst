@@ -33,8 +33,9 @@ Levels
      - 16,000 of its own
      - 48, all in slices
 
-The total is about 224,000 cells. The partition-table depth ``PKEY_ENTRIES`` (16 to 64) is chosen from the
-first placement so that the placed slice comes nearest 26,000 cells.
+The customer's estimate was about 224,000 cells in all. The full RTL places at about 32,000 cells a slice and
+25,000 for the top's own logic, about 281,000 in all (see Floorplan). The partition-table depth
+``PKEY_ENTRIES`` (16 to 64) is 16, the setting that brings the placed slice nearest 26,000 cells.
 
 Clocks and resets
 -----------------
@@ -298,23 +299,37 @@ Floorplan
 ---------
 
 The requirement counts cells as placed, so the slice is sized on placed cell area. Scan, hold buffers on the
-SRAM inputs and repair add 8 to 24% to the synthesized area.
+SRAM inputs and repair add 8 to 24% to the synthesized area. The first estimate was 5,600 um2 of placed
+cells and a slice of about 108 x 156 um. The first synthesis of the full RTL (run P1 in the run table) gave
+30,989 cells and about 5,520 um2 of standard cells, well above the planned 26,000 cells, so the outline is
+derived again from that run:
 
-.. list-table:: First estimate, to be replaced by the placed figures
+.. list-table:: Outline from run P1
    :header-rows: 1
 
    * - Item
      - Value
-   * - Placed standard-cell area per slice
-     - about 5,600 um2
+   * - Standard-cell area, synthesized, times 1.15 for scan, hold buffers and repair
+     - 5,520 x 1.15 = 6,350 um2
    * - SRAM area per slice
      - 4 x 8.93 x 42 + 2 x 16.72 x 42 = 2,905 um2
-   * - Slice area at 50% utilization
-     - (5,600 + 2,905) / 0.5 = 17,010 um2, about 108 x 156 um
+   * - Slice core at 50% utilization
+     - (6,350 + 2,905) / 0.5 = 18,510 um2, placed on an 18,708 um2 core
+   * - Slice outline
+     - 114.642 x 168.48 um
    * - Die
-     - 8 x 108 + 7 x 5 = 899 um of slices, about 905 x 181 um at 5:1
+     - 8 x 114.642 + 7 x 5.022 = 952.3 um of slices, 955.8 x 191.16 um at 5:1
    * - Band
-     - about 20 um between the north edge and the slices
+     - 20.52 um between the north edge and the slices
+
+Run P1 placed 32,551 cells in the slice (6,676 um2, 51.6% of the core with the SRAMs). The partition
+table moves the slice least of its parts: 16 entries in place of 32 saved 662 of 30,989 synthesized cells.
+Every setting from 16 to 64 leaves the slice above 26,000 cells, so ``PKEY_ENTRIES`` is 16, the setting
+nearest the plan, and the planned size is corrected to about 32,000 placed cells a slice. Most of the slice
+is the 512-bit datapath: the edge register, ten landing entries, the head register, three VCRC stages, the
+skid buffer and the output register hold about 8,700 of its 12,500 flops. The top's own logic is about
+25,400 placed cells, against 16,000 planned, most of it in the 128 reference counts that each absorb eight
+releases a cycle.
 
 The block is a strip between the shared buffer (north) and the MAC column (south). The slices sit side by
 side along the south edge with channels of 5 um (at most 10 um). The band between the north edge and the
@@ -329,6 +344,122 @@ Inside the slice the SRAMs line the west and east edges, three a side with their
 (the west column mirrored), group banks nearest the north edge. The 512-bit datapath runs down the middle
 from the landing buffer at the north edge to the skid buffer at the south edge. The top's channels and
 margins carry hard placement blockages.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+The slice is timed on its own against port budgets that we derive from the top's budgets and from the
+band's wiring. A slice that meets them leaves the top able to meet its own. The budgets are not part of the
+locked limits, so they stand in the slice's sign-off configuration and in its SDC, and they move with the
+floorplan.
+
+Every budget is an external delay against the mean clock arrival at the slice's registers, with a minimum
+of 0 ps. The slice keeps the clock period less the budget and the 30 ps setup uncertainty for its own part
+of the path. Each budget must cover the top's budget or the band's part of the path, plus:
+
+- 40 ps from a top pin to the slice pin below or above it: the top's port buffer and up to 25 um of wire
+  across the band or the die margin;
+- 30 ps for the difference between the slice's mean clock arrival and the top's, which is the port-skew
+  allowance that sign-off gives ASAP7.
+
+For the wiring in the band we use the slow-corner figures of the kit: 54 ps from clock to output of an LVT
+flop, and about 0.7 ps/um for a wire repeated with BUFx4 about every 100 um.
+
+Functional mode
+^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Far end
+     - Budget in / out (ps)
+     - Left in the slice (ps)
+   * - ``sb_*``
+     - Top pin above the slice, 410 ps outside
+     - 480 / 480
+     - 399
+   * - ``axis_*``
+     - Top pin below the slice, 320 ps outside
+     - 390 / 390
+     - 489
+   * - ``bcast_*`` (in), ``slice_id``
+     - Broadcast register of the strip's half (T1)
+     - 600
+     - 279
+   * - ``cnt_*``, ``rel_*``, ``bcast_stall``
+     - Return register at the slice tap (T5, R1)
+     - 600
+     - 279
+   * - ``ring_in_*`` / ``ring_out_*``
+     - The neighbouring slice, the ring master (slice 0) or the ring's return register (slice 7)
+     - 600 / 600
+     - 279
+   * - ``rst_n``, ``scan_en``, ``scan_mode``
+     - Reset register of the strip's half; test pins
+     - 350
+     - 529
+   * - ``scan_in`` / ``scan_out``
+     - The neighbouring slice's lockup latch; top test pins
+     - 680 / 250
+     - 199 / 629
+
+The ``sb_*`` and ``axis_*`` budgets are the top's budgets plus the two allowances (410 + 40 + 30 = 480,
+320 + 40 + 30 = 390). Both are registered at the slice edge, so the slice needs far less than it keeps.
+
+The band's registers get the larger share of the cycle on the other ports, because their wires are longer
+than the slice's. A broadcast register sits in the middle of its half of the strip and drives four slices,
+at most about 200 um away. That costs about 54 + 140 + 30 ps for the branch to the far slice, 225 ps in
+all, against 570 ps once the skew is taken off 600. The count, release and stall returns go to a register
+at the slice tap (under 100 ps). The reset comes from one register per half of the strip as well, so it
+takes about the same 225 to 250 ps as the broadcast, against 320 ps once the skew is taken off 350.
+``rst_n`` still has the smallest budget, because in the slice it fans out to every flop, which takes a
+buffer tree of three or four levels.
+
+The ring runs from slice to slice through the 5 um channel, so the output budget of one slice and the input
+budget of the next must add up to at least the period less the uncertainty, plus the channel and the skew
+(879 + 10 + 30 = 919 ps). 600 + 600 ps leaves 281 ps to spare. The return from slice 7 is registered in
+the middle of the band, about 450 um away, which takes about 315 ps of wire and 25 ps of setup time, well
+inside 570 ps. A return straight to the ring master at the west end (about 850 um) would not fit.
+
+Each chain leaves a slice through a lockup latch that opens at the falling edge, 454 ps into the cycle.
+With about 80 ps through the latch and the output buffer, ``scan_out`` is at the pin by about 535 ps, and
+the 250 ps budget allows 629 ps. The next slice's ``scan_in`` budget makes the pair add up to 930 ps, which
+is above 919 ps, and leaves 199 ps from the pin to the first scan flop. The top's own ``scan_in`` budget of
+300 ps reaches slice 0 well inside 680 ps. In functional mode the top's ``scan_out`` is not timed for setup,
+because it carries no meaning there and chains 0 to 15 reach it from the east end of the strip.
+
+Scan shift
+^^^^^^^^^^
+
+Both clocks run at 10 ns, and the top's budget is 4.0 ns on every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget in / out (ps)
+     - Reason
+   * - ``scan_in`` / ``scan_out``
+     - 5400 / 4700
+     - The lockup latch puts ``scan_out`` at the pin about 5,080 ps into the cycle, inside the 5,270 ps
+       that a 4,700 ps budget allows. The pair adds up to 10,100 ps, above the 10,010 ps that
+       slice-to-slice paths need. Slice 7 drives the top's ``scan_out`` over about 900 um of band, and
+       4,000 + 630 + 30 ps fits in 4,700 ps.
+   * - Every other port
+     - 5050 / 5050
+     - Both halves of a slice-to-slice path add up to 10,100 ps, and each covers the top's 4,000 ps with
+       the two allowances.
+
+Checks
+^^^^^^
+
+- The slice's sign-off run holds its SDC to these budgets, and its own timing to them.
+- The top's run times the slices through their timing views, so a slice that misses its budget shows up
+  at the top as well.
+- The estimates for the band are replaced by the placed figures of the top once the band is placed. If
+  the band's part grows past its share, the budget moves towards the slice, and both configurations change
+  together.
 
 Power
 -----
