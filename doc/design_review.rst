@@ -221,9 +221,9 @@ crossing, ring and flow-control rules were reviewed again, with only the require
      - not built yet
    * - DR-26
      - low
-     - The specification said that ``cfg_ack`` does not rise during the initialization, though only
+     - The specification said that ``cfg_ack`` does not rise during the initialization, but also that only
        group-table accesses wait then.
-     - The sentence now names group-table accesses only.
+     - No register access is taken during the initialization, and the specification says so once.
      - specification
 
 The review also worked these cases, which held: the initialization ends about 267 cycles after reset, within

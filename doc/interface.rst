@@ -48,12 +48,12 @@ Core reset alone
 - Partition tables, SL-to-VL tables, status registers, counters and the diagnostic register return to zero.
   Copies in progress are abandoned. ``axis_tvalid`` may fall in the middle of a copy, without ``axis_tlast``.
 - After reset the block writes every group-table entry of every slice as invalid, with correct check bits.
-  This takes 256 cycles. ``desc_ready`` stays low, and register accesses to the group tables wait, until
-  it ends. The copy tables keep their contents.
-- While the core is in reset or initializing, ``desc_ready``, ``free_valid``, ``sb_ready``,
-  ``sb_req_valid`` and ``axis_tvalid`` are low. While the core is in reset no register access is taken, and
-  while it initializes no group-table access is taken. ``cfg_ack`` can still rise during a core reset for an
-  access that the core finished before the reset, with that access's read data. ``desc_ready`` is high no
+  This takes 256 cycles. ``desc_ready`` stays low, and register accesses wait, until it ends. The copy
+  tables keep their contents.
+- While the core is in reset or initializing, ``desc_ready``, ``free_valid``, ``sb_req_valid`` and
+  ``axis_tvalid`` are low, and while it is in reset ``sb_ready`` is low too. No register access is taken
+  while the core is in reset or initializing. ``cfg_ack`` can still rise during a core reset for an access
+  that the core finished before the reset, with that access's read data. ``desc_ready`` is high no
   later than 300 cycles after ``core_rst_n`` rises, when no slice stalls.
 - Ingress, the shared buffer and the port MACs must be reset with the core domain. A MAC must discard a copy
   that was cut short by the reset, and the shared buffer must discard requests and read data of the slices
@@ -182,7 +182,7 @@ Shared-buffer read interface (per slice)
      - Description
    * - ``sb_ready[s]``
      - out
-     - Registered. High while slice ``s`` is out of reset.
+     - Registered. High while slice ``s`` is out of reset, the initialization included.
    * - ``sb_credit[s]``
      - in
      - One request credit in each cycle that it is high.
@@ -451,7 +451,7 @@ Where requests meet
      - The copy is cut short. The buffer and the MAC are reset with the core and discard what is in flight.
        After reset every slice sends full-rate copies with all its credits.
    * - Core reset during a register access not yet acknowledged
-     - The access is performed after the reset ends (a group-table access after the initialization),
+     - The access is performed after the reset and the initialization end,
        against reset values, and then acknowledged. An access that the core had performed but not yet acknowledged may be
        performed again. Every write is idempotent, so the result is the same. A staged copy-table lower word
        is kept across the reset, and a commit does not clear it.
