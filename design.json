@@ -71,17 +71,19 @@
     "data": [],
     "seconds": 30,
     "plusargs": [
-      "+test=workload",
-      "+test=seam",
-      "+test=lengths",
-      "+test=partition",
+      "+test=workload +latency=6",
+      "+test=seam +latency=4",
+      "+test=seam +latency=6",
+      "+test=resets",
       "+test=ecc",
       "+test=backpressure",
-      "+test=handles",
       "+test=cfg_traffic",
-      "+test=resets",
-      "+test=random"
-    ]
+      "+test=partition",
+      "+test=handles",
+      "+test=lengths",
+      "+test=random +seed=3"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/mcr_ref_model.sv",

@@ -59,18 +59,20 @@
     "data": [],
     "seconds": 30,
     "plusargs": [
-      "+test=workload",
-      "+test=seam",
-      "+test=lengths",
-      "+test=partition",
+      "+test=workload +latency=6",
+      "+test=seam +latency=4",
+      "+test=seam +latency=6",
+      "+test=resets",
       "+test=ecc",
       "+test=backpressure",
-      "+test=handles",
       "+test=cfg_traffic",
-      "+test=resets",
-      "+test=random"
+      "+test=partition",
+      "+test=handles",
+      "+test=lengths",
+      "+test=random +seed=3"
     ],
-    "instance": "dut.u_slice_0"
+    "instance": "dut.u_slice_0",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/mcr_ref_model.sv",
