@@ -3,6 +3,7 @@ module mcr_broadcast (
   input  logic            core_clk,
 
   // T0 from the input register
+  input  logic            send_load,
   input  logic            send_valid,
   input  logic            send_slot,
   input  logic [9:0]      send_group,
@@ -67,8 +68,9 @@ module mcr_broadcast (
     half_slot <= {2{send_slot}};
   end
 
+  // The fields load for every descriptor offered, so the busy check stays off their enable.
   always_ff @(posedge core_clk) begin
-    if (send_valid) begin
+    if (send_load) begin
       half_group <= {2{send_group}};
       half_handle <= {2{send_handle}};
       half_length <= {2{send_length}};

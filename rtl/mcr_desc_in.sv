@@ -15,6 +15,7 @@ module mcr_desc_in (
   input  logic [127:0] handle_busy,
 
   // T0 to the broadcast registers
+  output logic         send_load,        // fields, before the checks
   output logic         send_valid,
   output logic         send_slot,
   output logic [9:0]   send_group,
@@ -23,6 +24,7 @@ module mcr_desc_in (
   output logic [15:0]  send_pkey,
 
   // handle taken, also for a bad length
+  output logic         take_offered,     // before the busy check
   output logic         take_valid,
   output logic [6:0]   take_handle,
   output logic         take_bad_length,
@@ -92,10 +94,12 @@ module mcr_desc_in (
   assign busy_hit = handle_busy[in_handle];
   assign bad_length = in_length < MIN_LENGTH || in_length > MAX_LENGTH || in_length[1:0] != 2'b10;
 
+  assign take_offered = in_valid;
   assign take_valid = in_valid && !busy_hit;
   assign take_handle = in_handle;
   assign take_bad_length = bad_length;
 
+  assign send_load = in_valid;
   assign send_valid = take_valid && !bad_length;
   assign send_slot = in_slot;
   assign send_group = in_group;

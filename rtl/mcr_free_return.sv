@@ -25,16 +25,29 @@ module mcr_free_return (
     return spread;
   endfunction
 
+  // Number of the single set bit of a one-hot vector.
+  function automatic logic [6:0] encode(input logic [127:0] one_hot);
+    logic [6:0] number;
+    number = '0;
+    for (int h = 0; h < 128; h++) begin
+      number = number | (7'(h) & {7{one_hot[h]}});
+    end
+    return number;
+  endfunction
+
   // ROUND-ROBIN SEARCH
   // The search starts at the handle after the last one returned, so no handle waits more than 128
-  // cycles. The lowest pending handle after it wins, else the lowest of all. The handles after the
-  // one chosen are those with a searched handle below them, so the mask for the next search is a
-  // by-product of this one.
+  // cycles. The lowest pending handle after it wins, else the lowest of all. Both searches are
+  // encoded in full and only their numbers are selected, to keep the wide select off the encoder.
+  // The handles after the one chosen are those with a searched handle below them, so the mask for
+  // the next search is a by-product of this one.
   logic [127:0] after_last;            // handles after the last one returned
   logic [127:0] upper_pending;
   logic [127:0] upper_spread;
   logic [127:0] lowest_spread;
-  logic [127:0] searched;
+  logic [127:0] upper_chosen;
+  logic [127:0] lowest_chosen;
+  logic         upper_found;
   logic [127:0] searched_spread;
   logic [127:0] chosen;
   logic [6:0]   chosen_handle;
@@ -42,16 +55,12 @@ module mcr_free_return (
   assign upper_pending = pending & after_last;
   assign upper_spread = or_at_or_below(upper_pending);
   assign lowest_spread = or_at_or_below(pending);
-  assign searched = upper_spread[127] ? upper_pending : pending;
-  assign searched_spread = upper_spread[127] ? upper_spread : lowest_spread;
-  assign chosen = searched & ~(searched_spread << 1);
-
-  always_comb begin
-    chosen_handle = '0;
-    for (int h = 0; h < 128; h++) begin
-      chosen_handle = chosen_handle | (7'(h) & {7{chosen[h]}});
-    end
-  end
+  assign upper_chosen = upper_pending & ~(upper_spread << 1);
+  assign lowest_chosen = pending & ~(lowest_spread << 1);
+  assign upper_found = upper_spread[127];
+  assign searched_spread = upper_found ? upper_spread : lowest_spread;
+  assign chosen = upper_found ? upper_chosen : lowest_chosen;
+  assign chosen_handle = upper_found ? encode(upper_chosen) : encode(lowest_chosen);
 
   // PENDING SET AND OUTPUT REGISTER
   always_ff @(posedge core_clk) begin

@@ -4,7 +4,8 @@ module mcr_refcount (
   input  logic                rst_n,
   input  logic                scan_en,
 
-  // T0: handle taken by a descriptor
+  // T0: descriptor in the input register, and whether it takes its handle
+  input  logic                take_offered,    // before the busy check
   input  logic                take_valid,
   input  logic [6:0]          take_handle,
   input  logic                take_bad_length,
@@ -28,8 +29,9 @@ module mcr_refcount (
 );
 
   // T1 TO T6: HANDLE DELAY LINE
-  // The slices answer in lock step, so the handle of each count is known here without a tag.
-  logic [6:1]      line_valid;
+  // The slices answer in lock step, so the handle of each count is known here without a tag. The
+  // valid bit of T6 is the decoded select below.
+  logic [5:1]      line_valid;
   logic [6:1]      line_bad_length;
   logic [6:1][6:0] line_handle;
 
@@ -37,7 +39,7 @@ module mcr_refcount (
     if (!rst_n) begin
       line_valid <= '0;
     end else begin
-      line_valid <= {line_valid[5:1], take_valid};
+      line_valid <= {line_valid[4:1], take_valid};
     end
   end
 
@@ -48,36 +50,39 @@ module mcr_refcount (
 
   // T7: SUM OF EIGHT COUNTS
   // A bad-length descriptor was not broadcast, so every slice count is invalid and the sum is 0.
-  logic [7:0][9:0]  valid_count;
-  logic [3:0][10:0] pair_sum;
-  logic [1:0][11:0] quad_sum;
-  logic [12:0]      slice_sum;
+  logic [7:0][9:0] valid_count;
+  logic [12:0]     slice_sum;
 
   always_comb begin
+    slice_sum = '0;
     for (int s = 0; s < 8; s++) begin
       valid_count[s] = cnt_count[s] & {10{cnt_valid[s]}};
+      slice_sum = slice_sum + 13'(valid_count[s]);
     end
-    for (int p = 0; p < 4; p++) begin
-      pair_sum[p] = 11'(valid_count[2 * p]) + 11'(valid_count[2 * p + 1]);
-    end
-    for (int q = 0; q < 2; q++) begin
-      quad_sum[q] = 12'(pair_sum[2 * q]) + 12'(pair_sum[2 * q + 1]);
-    end
-    slice_sum = 13'(quad_sum[0]) + 13'(quad_sum[1]);
   end
 
   // T7: COUNT OF THE COUNTED HANDLE, READ ONE CYCLE AHEAD
   // One adder serves the handle that is counted. Its count is read at T6, less the releases that
   // reach it in the same cycle. No other update can touch it then, because a busy handle is never
-  // taken twice and is counted only once.
-  logic [127:0]      line_select;
-  logic [13:0]       line_count;
-  logic [3:0]        line_releases;
+  // taken twice and is counted only once. The handle is decoded at T5 to keep the decode off the
+  // read.
+  logic [127:0] line_select;
+  logic [13:0]  line_count;
+  logic [3:0]   line_releases;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      line_select <= '0;
+    end else begin
+      for (int h = 0; h < 128; h++) begin
+        line_select[h] <= line_valid[5] && line_handle[5] == 7'(h);
+      end
+    end
+  end
 
   always_comb begin
     line_count = '0;
     for (int h = 0; h < 128; h++) begin
-      line_select[h] = line_valid[6] && line_handle[6] == 7'(h);
       line_count = line_count | (handle_count[h] & {14{line_select[h]}});
     end
     line_releases = '0;
@@ -105,10 +110,17 @@ module mcr_refcount (
     sum_before <= line_count - 14'(line_releases);
   end
 
-  logic [3:0]  sum_releases;
-  logic [13:0] sum_base;
-  logic [13:0] sum_next;
-  logic        sum_zero;
+  // T8: COUNT OF THE COUNTED HANDLE
+  // The low four bits take the sum and the releases of T7 (at most eight), and their carry of -1,
+  // 0 or +1 selects one of three upper sums that start at the registers, so no carry runs along
+  // the whole word after the releases are known.
+  logic [3:0]      sum_releases;
+  logic [5:0]      sum_low;            // signed, -8 to 30
+  logic [9:0]      upper_sum;
+  logic [9:0]      upper_less;
+  logic [9:0]      upper_more;
+  logic [13:0]     sum_next;
+  logic            sum_zero;
 
   always_comb begin
     sum_releases = '0;
@@ -117,15 +129,28 @@ module mcr_refcount (
     end
   end
 
-  assign sum_base = sum_before + 14'(sum_count);
-  assign sum_next = sum_base - 14'(sum_releases);
-  assign sum_zero = sum_base == 14'(sum_releases);
+  assign sum_low = 6'(sum_before[3:0]) + 6'(sum_count[3:0]) - 6'(sum_releases);
+  assign upper_sum = sum_before[13:4] + 10'(sum_count[12:4]);
+  assign upper_less = sum_before[13:4] + 10'(sum_count[12:4]) - 10'd1;
+  assign upper_more = sum_before[13:4] + 10'(sum_count[12:4]) + 10'd1;
+
+  always_comb begin
+    case (sum_low[5:4])
+      2'b11:   sum_next = {upper_less, sum_low[3:0]};
+      2'b01:   sum_next = {upper_more, sum_low[3:0]};
+      default: sum_next = {upper_sum, sum_low[3:0]};
+    endcase
+  end
+
+  assign sum_zero = sum_next == '0;
 
   // T8 / R3: COUNT UPDATE
   // Each release handle arrives decoded to one-hot, and every handle subtracts its matches, so all
   // eight releases of one handle in a cycle are absorbed together. Zero is found by comparing the
-  // count before the subtraction with the number of releases. A handle whose count reaches zero goes
-  // to the free-pending set and leaves its count clean.
+  // count before the subtraction with the number of releases. A handle whose count reaches zero
+  // goes to the free-pending set and leaves its count clean. A descriptor takes a handle that is
+  // not busy, so each handle makes the busy check on its own bit instead of waiting for the
+  // selected bit.
   logic [127:0][7:0]  release_hit;
   logic [127:0][3:0]  release_total;
   logic [127:0]       released;
@@ -152,7 +177,7 @@ module mcr_refcount (
         zero_found[h] = handle_counted[h] && released[h] && handle_count[h] == 14'(release_total[h]);
       end
       counted_now[h] = handle_counted[h] || sum_select[h];
-      take_hit[h] = take_valid && take_handle == 7'(h);
+      take_hit[h] = take_offered && take_handle == 7'(h) && !handle_busy[h];
       clear_hit[h] = clear_valid && clear_handle == 7'(h);
     end
   end
@@ -195,8 +220,12 @@ module mcr_refcount (
   for (genvar s = 0; s < 8; s++) begin : g_slice_check
     // every slice counts exactly the descriptors that were broadcast
     a_count_aligned: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
-      cnt_valid[s] == (line_valid[6] && !line_bad_length[6]));
+      cnt_valid[s] == (|line_select && !line_bad_length[6]));
   end
+
+  // the busy check of each handle agrees with the one of the descriptor input
+  a_take_check: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+    take_valid == (take_offered && !handle_busy[take_handle]));
 
   // the handle read at T6 is not the one counted in the same cycle
   a_read_ahead: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)

@@ -105,12 +105,14 @@ module mcr_top (
   logic         mid_init_done;
   logic [7:0]   mid_stall;
   logic [127:0] handle_busy;
+  logic         send_load;
   logic         send_valid;
   logic         send_slot;
   logic [9:0]   send_group;
   logic [6:0]   send_handle;
   logic [12:0]  send_length;
   logic [15:0]  send_pkey;
+  logic         take_offered;
   logic         take_valid;
   logic [6:0]   take_handle;
   logic         take_bad_length;
@@ -130,12 +132,14 @@ module mcr_top (
     .slice_stall     (mid_stall),
     .slot_request    (mid_slot_request),
     .handle_busy     (handle_busy),
+    .send_load       (send_load),
     .send_valid      (send_valid),
     .send_slot       (send_slot),
     .send_group      (send_group),
     .send_handle     (send_handle),
     .send_length     (send_length),
     .send_pkey       (send_pkey),
+    .take_offered    (take_offered),
     .take_valid      (take_valid),
     .take_handle     (take_handle),
     .take_bad_length (take_bad_length),
@@ -160,6 +164,7 @@ module mcr_top (
 
   mcr_broadcast u_broadcast (
     .core_clk          (core_clk),
+    .send_load         (send_load),
     .send_valid        (send_valid),
     .send_slot         (send_slot),
     .send_group        (send_group),
@@ -210,6 +215,7 @@ module mcr_top (
     .core_clk        (core_clk),
     .rst_n           (middle_rst_n),
     .scan_en         (scan_en),
+    .take_offered    (take_offered),
     .take_valid      (take_valid),
     .take_handle     (take_handle),
     .take_bad_length (take_bad_length),

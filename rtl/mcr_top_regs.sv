@@ -53,82 +53,102 @@ module mcr_top_regs (
     end
   end
 
-  // Counter increment with the carry found in five levels, not along the word.
-  function automatic logic [31:0] increment(input logic [31:0] value);
-    logic [31:0] ones;
-    ones = value;
-    for (int step = 1; step < 32; step = step * 2) begin
-      ones = ones & ((ones << step) | ((32'd1 << step) - 32'd1));
-    end
-    return value ^ {ones[30:0], 1'b1};
-  endfunction
-
   // STATUS AND COUNTERS
-  // An event in the cycle of a clearing write leaves its bit set.
-  logic [1:0]  status;
-  logic [1:0]  status_clear;
-  logic [31:0] busy_drops;
-  logic [31:0] bad_lengths;
-  logic [31:0] accepted;
-  logic [31:0] returned;
+  // An event in the cycle of a clearing write leaves its bit set. Each counter is two 16-bit
+  // halves, and the carry out of the lower half reaches the upper half one cycle later; a read in
+  // that cycle adds the carry in flight.
+  localparam int COUNTERS = 4;         // busy drops, bad lengths, accepted, returned
+
+  logic [1:0]                 status;
+  logic [1:0]                 status_clear;
+  logic [COUNTERS-1:0]        count_event;
+  logic [COUNTERS-1:0][15:0]  count_low;
+  logic [COUNTERS-1:0][15:0]  count_high;
+  logic [COUNTERS-1:0]        count_carry;
 
   assign status_clear = (access_valid && access_write && access_addr == ADDR_STATUS) ? access_wdata : 2'b00;
+  assign count_event = {ev_returned, ev_accepted, ev_bad_length, ev_busy_drop};
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       status <= '0;
-      busy_drops <= '0;
-      bad_lengths <= '0;
-      accepted <= '0;
-      returned <= '0;
+      count_low <= '0;
+      count_high <= '0;
+      count_carry <= '0;
     end else begin
       status <= (status & ~status_clear) | {ev_bad_length, ev_busy_drop};
-      if (ev_busy_drop) begin
-        busy_drops <= increment(busy_drops);
-      end
-      if (ev_bad_length) begin
-        bad_lengths <= increment(bad_lengths);
-      end
-      if (ev_accepted) begin
-        accepted <= increment(accepted);
-      end
-      if (ev_returned) begin
-        returned <= increment(returned);
+      for (int c = 0; c < COUNTERS; c++) begin
+        if (count_event[c]) begin
+          count_low[c] <= count_low[c] + 16'd1;
+        end
+        count_carry[c] <= count_event[c] && count_low[c] == 16'hFFFF;
+        if (count_carry[c]) begin
+          count_high[c] <= count_high[c] + 16'd1;
+        end
       end
     end
   end
 
   // READ
-  logic [6:0]  read_handle;
-  logic [31:0] handle_state;
-  logic [31:0] read_data;
+  // The read takes two cycles after the request register. The handle number is first decoded
+  // into two one-hot parts, so each handle finds its select with one gate wherever it is placed,
+  // and the value of the other registers is taken. The next cycle gathers the selected handle
+  // state.
+  logic             select_valid;
+  logic             select_handle_page;
+  logic [7:0]       select_low;        // handle[2:0]
+  logic [15:0]      select_high;       // handle[6:3]
+  logic [31:0]      select_other;
+  logic [1:0]       counter_select;
+  logic [31:0]      other_data;
 
-  assign read_handle = access_addr[6:0];
-  assign handle_state = {15'd0, handle_pending[read_handle], handle_busy[read_handle], handle_counted[read_handle], handle_count[read_handle]};
+  assign counter_select = access_addr[1:0] - 2'd2;
 
   always_comb begin
     case (access_addr)
-      ADDR_ID:          read_data = IDENTIFICATION;
-      ADDR_STATUS:      read_data = {30'd0, status};
-      ADDR_BUSY_DROPS:  read_data = busy_drops;
-      ADDR_BAD_LENGTHS: read_data = bad_lengths;
-      ADDR_ACCEPTED:    read_data = accepted;
-      ADDR_RETURNED:    read_data = returned;
-      default:          read_data = (access_addr[14:7] == HANDLE_PAGE) ? handle_state : 32'd0;
+      ADDR_ID:          other_data = IDENTIFICATION;
+      ADDR_STATUS:      other_data = {30'd0, status};
+      ADDR_BUSY_DROPS,
+      ADDR_BAD_LENGTHS,
+      ADDR_ACCEPTED,
+      ADDR_RETURNED:    other_data = {count_high[counter_select] + 16'(count_carry[counter_select]), count_low[counter_select]};
+      default:          other_data = 32'd0;
     endcase
   end
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      resp_valid <= 1'b0;
-    end else begin
-      resp_valid <= access_valid;
+    if (access_valid) begin
+      select_handle_page <= access_addr[14:7] == HANDLE_PAGE;
+      select_low <= 8'd1 << access_addr[2:0];
+      select_high <= 16'd1 << access_addr[6:3];
+      select_other <= other_data;
+    end
+  end
+
+  logic [16:0] gathered_state;
+
+  always_comb begin
+    gathered_state = '0;
+    for (int h = 0; h < 128; h++) begin
+      if (select_low[h % 8] && select_high[h / 8]) begin
+        gathered_state = gathered_state | {handle_pending[h], handle_busy[h], handle_counted[h], handle_count[h]};
+      end
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (access_valid) begin
-      resp_rdata <= read_data;
+    if (!rst_n) begin
+      select_valid <= 1'b0;
+      resp_valid <= 1'b0;
+    end else begin
+      select_valid <= access_valid;
+      resp_valid <= select_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (select_valid) begin
+      resp_rdata <= select_handle_page ? {15'd0, gathered_state} : select_other;
     end
   end
 
