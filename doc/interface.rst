@@ -372,7 +372,7 @@ address in ``cfg_addr[11:0]``.
      - Description
    * - ``0x000 + i``
      - RW
-     - Partition-table entry ``i``, ``i < PKEY_ENTRIES`` (32): ``[15:0]`` P_Key, ``[16]`` valid.
+     - Partition-table entry ``i``, ``i < PKEY_ENTRIES`` (16): ``[15:0]`` P_Key, ``[16]`` valid.
    * - ``0x040 + sl``
      - RW
      - SL-to-VL entry for SL ``sl``: ``[3:0]`` VL.

@@ -1,6 +1,6 @@
 // One egress-port slice of the multicast replication block.
 module mcr_slice #(
-  parameter int PKEY_ENTRIES = 32
+  parameter int PKEY_ENTRIES = 16
 ) (
   input  logic         core_clk,
   input  logic         rst_n,

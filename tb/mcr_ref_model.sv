@@ -2,6 +2,8 @@
 
 package mcr_ref_pkg;
 
+  localparam int PKEY_ENTRIES = 16;     // partition-table depth of every slice
+
   // EXPECTED COPY
   typedef struct {
     int unsigned id;            // descriptor number
@@ -199,7 +201,7 @@ package mcr_ref_pkg;
     endfunction
 
     function bit pkey_match(int s, bit [15:0] pkey);
-      for (int i = 0; i < 32; i++) begin
+      for (int i = 0; i < PKEY_ENTRIES; i++) begin
         bit [16:0] e = pkey_entry[s][i];
         if (e[16] && e[14:0] == pkey[14:0] && pkey[14:0] != 0 && (e[15] || pkey[15]))
           return 1;
@@ -219,7 +221,7 @@ package mcr_ref_pkg;
       end
       s = address[14:12];
       local_address = address[11:0];
-      if (local_address < 12'h020)
+      if (local_address < 12'(PKEY_ENTRIES))
         pkey_entry[s][local_address[4:0]] = data[16:0];
       else if (local_address >= 12'h040 && local_address < 12'h050)
         sl2vl[s][local_address[3:0]] = data[3:0];
@@ -278,7 +280,7 @@ package mcr_ref_pkg;
       end
       s = address[14:12];
       local_address = address[11:0];
-      if (local_address < 12'h020)
+      if (local_address < 12'(PKEY_ENTRIES))
         return {15'd0, pkey_entry[s][local_address[4:0]]};
       if (local_address >= 12'h040 && local_address < 12'h050)
         return {28'd0, sl2vl[s][local_address[3:0]]};

@@ -874,7 +874,9 @@ module mcr_tb;
       if (s % 2 == 0)
         write_pkey(s, 0, 16'hFFFF);
       if (s % 4 != 3)
-        write_pkey(s, 31, 16'h0002);
+        write_pkey(s, 15, 16'h0002);
+      // beyond the table's depth: ignored, reads as 0
+      write_pkey(s, 31, 16'h0003);
       write_pkey(s, 7, 16'h8005, s != 5);
       write_pkey(s, 8, 16'h0000);
       write_pkey(s, 9, 16'h8000);
@@ -895,6 +897,7 @@ module mcr_tb;
       reg_write(slice_address(s, 12'h080), 32'h10);
       reg_check(slice_address(s, 12'h080));
       reg_check(slice_address(s, 7));
+      reg_check(slice_address(s, 15));
       reg_check(slice_address(s, 31));
       reg_check(slice_address(s, 12'h040 + s));
     end

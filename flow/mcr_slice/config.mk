@@ -1,4 +1,5 @@
-mcr_slice_RTL             = $(wildcard rtl/*.sv)
+# The slice's own sources, as its design file lists them, so a change in the top redoes no slice stage
+mcr_slice_RTL             = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/mcr_slice.json'))['files']))")
 mcr_slice_SDC            ?= constraints/mcr_slice_func.sdc
 mcr_slice_BLACKBOXES      =
 mcr_slice_BLOCK_LEFS      =
