@@ -156,6 +156,42 @@ uncorrectable error, and 0 otherwise. Copy ``i`` (``0 <= i < count``) uses copy 
 corrected, and counted. A group entry with an uncorrectable error reads as invalid. A copy entry with an
 uncorrectable error drops that copy. Both are counted.
 
+SEC-DED code
+~~~~~~~~~~~~
+
+Both tables use a Hsiao code. Check bit ``j`` is the XOR of the data bits selected by mask ``j``. The
+syndrome is the stored check bits XOR those computed from the stored data. A zero syndrome is no error. A
+syndrome equal to the column of a data bit (the bit's value in masks 6 to 0) corrects that bit, and one with
+a single bit set is an error in a check bit. Both are corrected errors. Any other syndrome is uncorrectable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check bit
+     - Group entry mask (27 bits)
+     - Copy entry mask (57 bits)
+   * - 0
+     - ``0x4A53295``
+     - ``0x103FFF800007FFF``
+   * - 1
+     - ``0x3294CA5``
+     - ``0x17C1FF801FF801F``
+   * - 2
+     - ``0x4CA5329``
+     - ``0x1BDE1F87E0781E1``
+   * - 3
+     - ``0x15294AA``
+     - ``0x1DEEE3B8E388E22``
+   * - 4
+     - ``0x62CA54A``
+     - ``0x1EF76CDB2C93244``
+   * - 5
+     - ``0x1932952``
+     - ``0x1F7BB56D5525488``
+   * - 6
+     - ``0x254CA54``
+     - ``0x1FBDDA769A46910``
+
 Copies and partition enforcement
 --------------------------------
 
