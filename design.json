@@ -69,7 +69,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 30,
+    "seconds": 32,
     "plusargs": [
       "+test=workload +latency=6",
       "+test=seam +latency=4",

@@ -15,6 +15,7 @@ module mcr_cfg_master (
 
   int longest_access;           // cfg_clk cycles from request to acknowledge
   int accesses;
+  realtime finished_at;         // cfg_clk edge at which the last access saw its acknowledge fall
 
   initial begin
     cfg_req = 0;
@@ -23,6 +24,7 @@ module mcr_cfg_master (
     cfg_wdata = '0;
     longest_access = 0;
     accesses = 0;
+    finished_at = -1.0;
   end
 
   // Status: 0 acknowledged, 1 cut by a register-port reset, 2 timed out.
@@ -33,8 +35,9 @@ module mcr_cfg_master (
     status = 0;
     read_data = '0;
 
-    // previous acknowledge low, port out of reset
-    if (!now) begin
+    // previous acknowledge low, port out of reset; an access that follows another starts at the edge
+    // where the previous acknowledge was seen low
+    if (!now && !($realtime == finished_at && cfg_rst_n && cfg_ack === 1'b0)) begin
       do begin
         @(posedge cfg_clk);
         waited++;
@@ -87,6 +90,7 @@ module mcr_cfg_master (
         return;
       end
     end while (cfg_rst_n && cfg_ack !== 1'b0);
+    finished_at = $realtime;
   endtask
 
   // Release of the register port's reset, held by its own master

@@ -18,11 +18,17 @@ package mcr_ref_pkg;
     longint      accept_cycle;
   } copy_t;
 
-  // Entry states after a diagnostic write. The check bits of an all-zero word are taken as zero, so a
-  // word at distance one from zero is corrected to zero and a word at distance two is uncorrectable.
+  // Entry states after a diagnostic write
   localparam byte ENTRY_CLEAN = 0;
   localparam byte ENTRY_CORRECTED = 1;
   localparam byte ENTRY_UNCORRECTABLE = 2;
+
+  // SEC-DED masks, one per check bit
+  localparam bit [26:0] GROUP_MASK [7] = '{27'h4A53295, 27'h3294CA5, 27'h4CA5329, 27'h15294AA, 27'h62CA54A,
+                                          27'h1932952, 27'h254CA54};
+  localparam bit [56:0] COPY_MASK [7] = '{57'h103FFF800007FFF, 57'h17C1FF801FF801F, 57'h1BDE1F87E0781E1,
+                                         57'h1DEEE3B8E388E22, 57'h1EF76CDB2C93244, 57'h1F7BB56D5525488,
+                                         57'h1FBDDA769A46910};
 
   // Slice counter order, as at 0x090 upwards
   localparam int COPIES_SENT = 0;
@@ -32,6 +38,67 @@ package mcr_ref_pkg;
   localparam int GROUP_UE = 4;
   localparam int COPY_CE = 5;
   localparam int COPY_UE = 6;
+
+  // SEC-DED
+  function automatic bit [6:0] group_check(bit [26:0] data);
+    bit [6:0] check;
+    for (int j = 0; j < 7; j++)
+      check[j] = ^(data & GROUP_MASK[j]);
+    return check;
+  endfunction
+
+  function automatic bit [6:0] copy_check(bit [56:0] data);
+    bit [6:0] check;
+    for (int j = 0; j < 7; j++)
+      check[j] = ^(data & COPY_MASK[j]);
+    return check;
+  endfunction
+
+  // syndrome of a single error in data bit
+  function automatic bit [6:0] group_column(int bit_index);
+    bit [6:0] column;
+    for (int j = 0; j < 7; j++)
+      column[j] = GROUP_MASK[j][bit_index];
+    return column;
+  endfunction
+
+  function automatic bit [6:0] copy_column(int bit_index);
+    bit [6:0] column;
+    for (int j = 0; j < 7; j++)
+      column[j] = COPY_MASK[j][bit_index];
+    return column;
+  endfunction
+
+  // Decode of a stored word: a column corrects its data bit, a single set bit is a check-bit error
+  function automatic byte decode_group(bit [26:0] data, bit [6:0] check, output bit [26:0] corrected);
+    bit [6:0] syndrome = check ^ group_check(data);
+    corrected = data;
+    if (syndrome == 0)
+      return ENTRY_CLEAN;
+    for (int i = 0; i < 27; i++)
+      if (syndrome == group_column(i)) begin
+        corrected[i] = !data[i];
+        return ENTRY_CORRECTED;
+      end
+    if ($countones(syndrome) == 1)
+      return ENTRY_CORRECTED;
+    return ENTRY_UNCORRECTABLE;
+  endfunction
+
+  function automatic byte decode_copy(bit [56:0] data, bit [6:0] check, output bit [56:0] corrected);
+    bit [6:0] syndrome = check ^ copy_check(data);
+    corrected = data;
+    if (syndrome == 0)
+      return ENTRY_CLEAN;
+    for (int i = 0; i < 57; i++)
+      if (syndrome == copy_column(i)) begin
+        corrected[i] = !data[i];
+        return ENTRY_CORRECTED;
+      end
+    if ($countones(syndrome) == 1)
+      return ENTRY_CORRECTED;
+    return ENTRY_UNCORRECTABLE;
+  endfunction
 
   // VCRC
   function automatic bit [15:0] vcrc_step_bitwise(bit [15:0] crc, bit [7:0] data);
@@ -83,13 +150,6 @@ package mcr_ref_pkg;
     return length >= 14 && length <= 4222 && length % 4 == 2;
   endfunction
 
-  function automatic int ones(bit [63:0] value);
-    int count = 0;
-    for (int i = 0; i < 64; i++)
-      count += value[i];
-    return count;
-  endfunction
-
   // Beat b of a copy with its LRH rewritten; the VCRC is inserted by the caller, which runs the CRC
   function automatic bit [511:0] copy_beat(copy_t c, int beat);
     bit [511:0] data = packet_beat(c.seed, beat);
@@ -137,6 +197,7 @@ package mcr_ref_pkg;
     bit         copy_known [8][512];    // written since time zero
     bit [16:0]  pkey_entry [8][32];
     bit [3:0]   sl2vl [8][16];
+    bit         table_written [8][80]; // partition and SL-to-VL addresses written since the last readback
     bit [31:0]  staged_lower [8];
     bit [9:0]   diagnostic [8];
     int unsigned slice_counter [8][7];
@@ -158,10 +219,12 @@ package mcr_ref_pkg;
           copy_state[s][i] = ENTRY_CLEAN;
           copy_known[s][i] = 0;
         end
+      for (int s = 0; s < 8; s++)
+        staged_lower[s] = '0;
       core_reset();
     endfunction
 
-    // Core reset: the group tables are initialized, copy tables keep their contents
+    // Core reset: the group tables are initialized, copy tables and the staged lower words keep their contents
     function void core_reset();
       for (int s = 0; s < 8; s++) begin
         for (int g = 0; g < 1024; g++) begin
@@ -172,7 +235,6 @@ package mcr_ref_pkg;
           pkey_entry[s][i] = '0;
         for (int i = 0; i < 16; i++)
           sl2vl[s][i] = '0;
-        staged_lower[s] = '0;
         diagnostic[s] = '0;
         copy_errors_open[s] = 0;
         for (int c = 0; c < 7; c++)
@@ -185,19 +247,6 @@ package mcr_ref_pkg;
       accepted = 0;
       returned = 0;
       top_status = '0;
-    endfunction
-
-    function byte classify(bit [63:0] data_ones, bit [6:0] check, output bit [63:0] corrected);
-      int distance = ones(data_ones) + ones({57'd0, check});
-      corrected = '0;
-      if (distance == 0)
-        return ENTRY_CLEAN;
-      if (distance == 1)
-        return ENTRY_CORRECTED;
-      if (distance == 2)
-        return ENTRY_UNCORRECTABLE;
-      unpredictable++;
-      return ENTRY_UNCORRECTABLE;
     endfunction
 
     function bit pkey_match(int s, bit [15:0] pkey);
@@ -213,7 +262,6 @@ package mcr_ref_pkg;
     function void write(bit [15:0] address, bit [31:0] data);
       int s;
       bit [11:0] local_address;
-      bit [63:0] corrected;
       if (!address[15]) begin
         if (address == 16'h0001)
           top_status &= ~data[1:0];
@@ -221,6 +269,8 @@ package mcr_ref_pkg;
       end
       s = address[14:12];
       local_address = address[11:0];
+      if (local_address < 12'h050)
+        table_written[s][local_address] = 1;
       if (local_address < 12'(PKEY_ENTRIES))
         pkey_entry[s][local_address[4:0]] = data[16:0];
       else if (local_address >= 12'h040 && local_address < 12'h050)
@@ -232,8 +282,7 @@ package mcr_ref_pkg;
       else if (local_address >= 12'h400 && local_address < 12'h800) begin
         int g = local_address - 12'h400;
         if (diagnostic[s][8]) begin
-          group_state[s][g] = classify({37'd0, data[26:0]}, diagnostic[s][6:0], corrected);
-          group_value[s][g] = corrected[26:0];
+          group_state[s][g] = decode_group(data[26:0], diagnostic[s][6:0], group_value[s][g]);
           diagnostic[s][8] = 0;
         end else begin
           group_state[s][g] = ENTRY_CLEAN;
@@ -247,8 +296,7 @@ package mcr_ref_pkg;
           bit [56:0] entry = {data[24:0], staged_lower[s]};
           copy_known[s][i] = 1;
           if (diagnostic[s][9]) begin
-            copy_state[s][i] = classify({7'd0, entry}, diagnostic[s][6:0], corrected);
-            copy_value[s][i] = corrected[56:0];
+            copy_state[s][i] = decode_copy(entry, diagnostic[s][6:0], copy_value[s][i]);
             diagnostic[s][9] = 0;
           end else begin
             copy_state[s][i] = ENTRY_CLEAN;

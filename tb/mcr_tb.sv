@@ -199,6 +199,8 @@ module mcr_tb;
   int        copy_gap_max;
   bit        measure;               // throughput window open
   bit        background;            // traffic generated while tables are written
+  bit        background_zero;       // zero-count descriptors only, one a cycle
+  bit        mac_stall;             // every MAC holds axis_tready low
 
   // CORE RESET TRACKING
   bit     core_in_reset;
@@ -528,6 +530,8 @@ module mcr_tb;
       end
       default: ready = 1;
     endcase
+    if (mac_stall)
+      ready = 0;
     axis_tready[s] <= ready;
   endfunction
 
@@ -692,6 +696,16 @@ module mcr_tb;
     reg_write(slice_address(s, 16'h040 + sl), 32'(vl));
   endtask
 
+  // Partition and SL-to-VL entries written since the last readback
+  task automatic check_written_tables();
+    for (int s = 0; s < 8; s++)
+      for (int a = 0; a < 'h50; a++)
+        if (model.table_written[s][a]) begin
+          reg_check(slice_address(s, a));
+          model.table_written[s][a] = 0;
+        end
+  endtask
+
   // TRAFFIC HELPERS
   function automatic void send(int group, int length, bit [15:0] pkey = 16'hFFFF, int handle = -1, int gap = 1,
                                bit repeat_until_taken = 0);
@@ -815,6 +829,23 @@ module mcr_tb;
       send(i % 2 ? 10 : 11, length_for_beats(i % 4 == 0 ? 65 : 1), 16'h0123);
     wait_idle();
     measure = 0;
+    // the copies have checked every table entry written here, so none is read back
+    for (int s = 0; s < 8; s++)
+      for (int a = 0; a < 'h50; a++)
+        model.table_written[s][a] = 0;
+
+    // Long MAC stalls: ten launched one-beat copies wait for the MAC, and the next is offered to launch
+    rate_check = 0;
+    for (int r = 0; r < 3; r++) begin
+      mac_stall = 1;
+      for (int i = 0; i < 3; i++)
+        send(10, length_for_beats(1), 16'h0123);
+      repeat (48) @(posedge core_clk);
+      mac_stall = 0;
+      repeat (8) @(posedge core_clk);
+    end
+    wait_idle();
+    rate_check = 1;
     check_counters();
   endtask
 
@@ -896,57 +927,114 @@ module mcr_tb;
     for (int s = 0; s < 8; s++) begin
       reg_write(slice_address(s, 12'h080), 32'h10);
       reg_check(slice_address(s, 12'h080));
-      reg_check(slice_address(s, 7));
-      reg_check(slice_address(s, 15));
-      reg_check(slice_address(s, 31));
-      reg_check(slice_address(s, 12'h040 + s));
     end
+    // every partition entry, written or not, and the SL-to-VL entries written
+    for (int s = 0; s < 8; s++)
+      for (int i = 0; i < PKEY_ENTRIES; i++)
+        model.table_written[s][i] = 1;
+  endtask
+
+  // Copy entries 300 on of slice s all store one word, each with its own check bits: a single error
+  // in a data bit, so that the corrected copies carry distinct fields, then in each check bit, then
+  // two double errors. Slice 7 takes every data bit and the others every second one, which keeps
+  // the run short. Group 60 lists the entries.
+  // Each diagnostic write also serves one group entry from group 30 on, a valid group of one copy
+  // (entry 60). Its reserved field is chosen so that the shared check bits give it the error wanted.
+  task automatic ecc_errors(int s, output int groups);
+    bit [56:0] stored = {20'hA5A5A, 1'b0, 4'(s + 3), 16'h5000 + 16'(s * 16), 16'h3000 + 16'(s * 16)};
+    bit [6:0] check = copy_check(stored);
+    bit [6:0] copy_checks [$];
+    int entry_of_bit [57];
+    bit [26:0] group_flips [$];         // data bits stored inverted
+    bit [6:0] group_offsets [$];        // syndrome beyond that of the flipped data bits
+    int data_bits [] = '{19, s % 9, 9 + s % 10, 20 + s % 7};
+    bit [6:0] no_column = 0;
+
+    // copy errors
+    for (int b = 0; b < 57; b++) begin
+      entry_of_bit[b] = -1;
+      if (s == 7 || b % 2 == s % 2) begin
+        entry_of_bit[b] = 300 + copy_checks.size();
+        copy_checks.push_back(check ^ copy_column(b));
+      end
+    end
+    for (int k = 0; k < 7; k++)
+      copy_checks.push_back(check ^ 7'(1 << k));
+    copy_checks.push_back(check ^ copy_column(s) ^ copy_column(40 + s));
+    copy_checks.push_back(check ^ 7'(3 << (s % 6)));
+
+    // group errors: each check bit, one data bit in the valid bit, pointer, count and reserved
+    // field, two data bits, a data bit with a check bit, and an odd syndrome that names no column
+    for (int k = 0; k < 7; k++) begin
+      group_flips.push_back(0);
+      group_offsets.push_back(7'(1 << k));
+    end
+    foreach (data_bits[i]) begin
+      group_flips.push_back(27'd1 << data_bits[i]);
+      group_offsets.push_back(0);
+    end
+    group_flips.push_back((27'd1 << 19) | (27'd1 << (s % 9)));
+    group_offsets.push_back(0);
+    group_flips.push_back(27'd1 << (9 + s % 10));
+    group_offsets.push_back(7'(1 << (s % 7)));
+    for (int v = 127; v > 0 && no_column == 0; v--) begin
+      bit named = $countones(v) == 1;
+      for (int i = 0; i < 27; i++)
+        if (group_column(i) == 7'(v))
+          named = 1;
+      if ($countones(v) % 2 == 1 && !named)
+        no_column = 7'(v);
+    end
+    group_flips.push_back(0);
+    group_offsets.push_back(no_column);
+    groups = group_flips.size();
+
+    reg_write(slice_address(s, 12'h800 + 2 * 300), stored[31:0]);
+    foreach (copy_checks[i]) begin
+      reg_write(slice_address(s, 12'h081), (i < groups ? 32'h300 : 32'h200) | 32'(copy_checks[i]));
+      if (i < groups) begin
+        bit [26:0] entry = {7'd0, 1'b1, 10'd1, 9'd60};
+        for (int r = 0; r < 128; r++)
+          if (group_check({7'(r), entry[19:0]}) == (copy_checks[i] ^ group_offsets[i]))
+            entry[26:20] = 7'(r);
+        reg_write(slice_address(s, 12'h400 + 30 + i), 32'(entry ^ group_flips[i]));
+      end
+      reg_write(slice_address(s, 12'h801 + 2 * (300 + i)), 32'(stored[56:32]));
+    end
+    write_group(s, 60, 300, copy_checks.size());
+
+    // bits 36 to 56 never reach a copy, so their correction is read back
+    for (int b = 36; b < 57; b++)
+      if (entry_of_bit[b] >= 0)
+        reg_check(slice_address(s, 12'h801 + 2 * entry_of_bit[b]));
   endtask
 
   task automatic test_ecc();
-    bit [31:0] data;
+    int groups;
     for (int s = 0; s < 8; s++) begin
       write_pkey(s, 0, 16'hFFFF);
       write_copy(s, 60, 16'h0600 + 16'(s), 16'h0700 + 16'(s), 4'(s));
-      // group 30: one data bit set with zero check bits, corrected to zero, so invalid
-      reg_write(slice_address(s, 12'h081), 32'h100);
-      reg_write(slice_address(s, 12'h400 + 30), 32'h0008_0000);
-      // group 31: one check bit, corrected
-      reg_write(slice_address(s, 12'h081), 32'h100 | (32'd1 << (s % 7)));
-      reg_write(slice_address(s, 12'h400 + 31), 32'h0);
-      // group 32: valid, count one, zero check bits: two bits wrong
-      reg_write(slice_address(s, 12'h081), 32'h100);
-      reg_write(slice_address(s, 12'h400 + 32), 32'h0008_0200);
-      // group 33: two check bits
-      reg_write(slice_address(s, 12'h081), 32'h103);
-      reg_write(slice_address(s, 12'h400 + 33), 32'h0);
-      // copy 61: one DLID bit, corrected to an all-zero entry
-      reg_write(slice_address(s, 12'h081), 32'h200);
-      write_copy(s, 61, 16'(1 << s), 16'h0, 4'h0);
-      // copy 62: two bits wrong, dropped
-      reg_write(slice_address(s, 12'h081), 32'h200 | (32'd3 << (s % 6)));
-      write_copy(s, 62, 16'h0, 16'h0, 4'h0);
-      // copy 63: one SL bit with one check bit, two bits wrong
-      reg_write(slice_address(s, 12'h081), 32'h240);
-      write_copy(s, 63, 16'h0, 16'h0, 4'h2);
-      write_group(s, 34, 60, 4);
+      ecc_errors(s, groups);
       reg_check(slice_address(s, 12'h081));
     end
-    for (int r = 0; r < 4; r++)
-      for (int g = 30; g <= 34; g++)
+    for (int r = 0; r < 2; r++) begin
+      for (int g = 30; g < 30 + groups; g++)
         send(g, length_for_beats(rand_range(1, 3)));
+      send(60, length_for_beats(1 + r));
+    end
     wait_idle();
     check_counters();
+
+    // reads return corrected data and count no errors
     for (int s = 0; s < 8; s++) begin
       reg_check(slice_address(s, 12'h400 + 30));
-      reg_check(slice_address(s, 12'h400 + 31));
-      reg_check(slice_address(s, 12'h800 + 2 * 61));
-      reg_check(slice_address(s, 12'h801 + 2 * 61));
+      reg_check(slice_address(s, 12'h400 + 37));
+      reg_check(slice_address(s, 12'h800 + 2 * 300));
       reg_write(slice_address(s, 12'h080), 32'h3F);
       reg_check(slice_address(s, 12'h080));
+      for (int a = 12'h093; a <= 12'h096; a++)
+        reg_check(slice_address(s, a));
     end
-    // reads count no errors
-    check_counters();
   endtask
 
   task automatic test_backpressure();
@@ -1016,16 +1104,32 @@ module mcr_tb;
     for (int i = 0; i < 16; i++)
       send(1001, length_for_beats(1), 16'h8077);
     wait_idle();
+
+    // Group accesses while a zero-count descriptor arrives in every cycle. Group 1002 holds a copy
+    // that no descriptor asks for, so a descriptor that met the access in the SRAM would show it.
+    for (int s = 0; s < 8; s++)
+      write_group(s, 1002, 200, 1);
+    background_zero = 1;
+    for (int s = 7; s >= 0; s -= 2) begin
+      write_group(s, 1002, 200, 1, 1, s);
+      reg_check(slice_address(s, 12'h400 + 1002));
+    end
+    background_zero = 0;
+    wait_idle();
     check_counters();
   endtask
 
   // Background traffic keeps a few descriptors queued at all times
   initial begin
     background = 0;
+    background_zero = 0;
     forever begin
       @(posedge core_clk);
       if (background && desc_queue.size() < 4)
         mixed_traffic(4);
+      if (background_zero && desc_queue.size() < 4)
+        for (int i = 0; i < 4; i++)
+          send(900, 14);
     end
   end
 
@@ -1262,6 +1366,7 @@ module mcr_tb;
     max_outstanding = 0;
     copy_gap_max = 0;
     measure = 0;
+    mac_stall = 0;
     core_in_reset = 0;
     core_init = 0;
     core_quiet = 0;
@@ -1328,6 +1433,7 @@ module mcr_tb;
         descriptors = 150;
       end
       "seam": descriptors = 60;
+      "ecc": watchdog_ns = 160000.0;
       "cfg_traffic": descriptors = 80;
       default: ;
     endcase
@@ -1363,6 +1469,7 @@ module mcr_tb;
       "random": test_random();
       default: fail($sformatf("unknown test %s", test));
     endcase
+    check_written_tables();
     finish_run();
   end
 
