@@ -22,6 +22,10 @@ kit_libs        = $(filter-out %FAKE.lib,$(foreach vt,$(VTS),$(sort $(wildcard $
 # synthesis and repair.
 kit_rvt         = $(wildcard $(KIT_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_$(1)_nldm_*.lib $(KIT_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_*.lib.gz)
 KIT_LIBS_SS    := $(call kit_libs,SS) $(call kit_rvt,SS) $(foreach sram,$(SRAMS),$(KIT_DIR)/lib/NLDM/$(sram).lib)
+# The fast corner joins the slow one from the clock tree on, for hold; the typical one is read
+# only for the timing view of the finished slice.
+KIT_LIBS_FF    := $(call kit_libs,FF) $(call kit_rvt,FF) $(foreach sram,$(SRAMS),$(KIT_DIR)/lib/NLDM/$(sram).lib)
+KIT_LIBS_TT    := $(call kit_libs,TT) $(call kit_rvt,TT) $(foreach sram,$(SRAMS),$(KIT_DIR)/lib/NLDM/$(sram).lib)
 KIT_LEFS       := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
                   $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                   $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -36,6 +40,7 @@ export PLATFORM_DIR := $(KIT_DIR)
 export DONT_USE
 export KIT_LEFS
 export KIT_LIBS := $(KIT_LIBS_SS)
+export KIT_LIBS_SS KIT_LIBS_FF KIT_LIBS_TT
 
 # Library files that each stage sources; pictures and views have rules of their own.
 FLOORPLAN_LIB := $(addprefix flow/lib/,stage.tcl kit.tcl constraints.tcl macros.tcl pins.tcl)
@@ -114,6 +119,83 @@ $(mcr_slice_DIR)/mcr_slice.lef $(mcr_slice_DIR)/mcr_slice_ss.lib &: $(mcr_slice_
 	    -log $(mcr_slice_DIR)/abstract.log flow/lib/abstract.tcl > /dev/null \
 	    || { tail -20 $(mcr_slice_DIR)/abstract.log; exit 1; }
 
+# SLICE AFTER PLACEMENT
+# Clock tree, global route and detailed route each save a database, a DEF and a netlist, and are
+# redone when their stage key changes. The router takes 8 threads, the other stages 4.
+ROUTE_THREADS := 8
+STAGE_THREADS := 4
+CORNER_LIB    := $(addprefix flow/lib/,corners.tcl clock.tcl scan_order.tcl port_buffers.tcl)
+slice_run      = $(mcr_slice_ENV) $(PLACE_ROUTE) -threads $(1) -log $(mcr_slice_DIR)/$(2).log $(3) > /dev/null \
+                 || { tail -20 $(mcr_slice_DIR)/$(2).log; exit 1; }
+
+$(mcr_slice_DIR)/keys/cts.key: FORCE $(mcr_slice_DIR)/keys/place.key
+	$(call update_key,$(mcr_slice_DIR)/keys/place.key flow/mcr_slice/clock.tcl $(CORNER_LIB) $(PLACE_LIB) $(KIT_LIBS_FF),$(STAGE_THREADS))
+
+$(mcr_slice_DIR)/3_cts.odb: $(mcr_slice_DIR)/keys/cts.key $(mcr_slice_DIR)/2_place.odb
+	@echo "clock tree of mcr_slice"
+	@$(call slice_run,$(STAGE_THREADS),3_cts,flow/mcr_slice/clock.tcl)
+
+$(mcr_slice_DIR)/keys/groute.key: FORCE $(mcr_slice_DIR)/keys/cts.key
+	$(call update_key,$(mcr_slice_DIR)/keys/cts.key flow/mcr_slice/global_route.tcl $(CORNER_LIB),$(ROUTE_THREADS))
+
+$(mcr_slice_DIR)/4_groute.odb: $(mcr_slice_DIR)/keys/groute.key $(mcr_slice_DIR)/3_cts.odb
+	@echo "global route of mcr_slice"
+	@$(call slice_run,$(ROUTE_THREADS),4_groute,flow/mcr_slice/global_route.tcl)
+
+$(mcr_slice_DIR)/keys/route.key: FORCE $(mcr_slice_DIR)/keys/groute.key
+	$(call update_key,$(mcr_slice_DIR)/keys/groute.key flow/mcr_slice/route.tcl $(CORNER_LIB),$(ROUTE_THREADS))
+
+$(mcr_slice_DIR)/final.odb: $(mcr_slice_DIR)/keys/route.key $(mcr_slice_DIR)/4_groute.odb
+	@echo "detailed route of mcr_slice"
+	@$(call slice_run,$(ROUTE_THREADS),5_route,flow/mcr_slice/route.tcl)
+
+# GDS
+# The kit's cells are merged into the routed DEF. The kit has no layout of the SRAMs, so they stay
+# empty cells, as their LEF shows them. The layer map's LEF paths count from the DEF's folder, so
+# a run-time copy of it names them in full.
+KIT_GDS         := $(wildcard $(KIT_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
+GDS_EMPTY_CELLS := fakeram.*
+
+$(mcr_slice_DIR)/keys/gds.key: FORCE $(mcr_slice_DIR)/keys/route.key
+	$(call update_key,$(mcr_slice_DIR)/keys/route.key $(KIT_GDS) $(KIT_DIR)/KLayout/asap7.lyt,$(GDS_EMPTY_CELLS))
+
+$(mcr_slice_DIR)/final.gds: $(mcr_slice_DIR)/keys/gds.key $(mcr_slice_DIR)/final.odb
+	@echo "GDS of mcr_slice"
+	@sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(KIT_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' \
+	    $(KIT_DIR)/KLayout/asap7.lyt > $(mcr_slice_DIR)/asap7.lyt
+	@GDS_ALLOW_EMPTY='$(GDS_EMPTY_CELLS)' $(STREAM) -rd design_name=mcr_slice -rd in_def=$(mcr_slice_DIR)/final.def \
+	    -rd in_files="$(KIT_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
+	    -rd tech_file=$(mcr_slice_DIR)/asap7.lyt -r $(FLOW_HOME)/util/def2stream.py > $(mcr_slice_DIR)/gds.log 2>&1 \
+	    || { rm -f $@; tail -20 $(mcr_slice_DIR)/gds.log; exit 1; }
+	@grep -E "ERROR|WARNING" $(mcr_slice_DIR)/gds.log | sort | uniq -c | head -5
+
+# HAND-OFF VIEWS
+# Abstract LEF, and a timing view a corner, each corner in a session of its own so that no view
+# takes another corner's delays.
+VIEW_CORNERS := ss ff tt
+mcr_slice_VIEWS := $(mcr_slice_DIR)/views/mcr_slice.lef $(foreach corner,$(VIEW_CORNERS),$(mcr_slice_DIR)/views/mcr_slice_$(corner).lib)
+
+$(mcr_slice_DIR)/keys/views.key: FORCE $(mcr_slice_DIR)/keys/route.key
+	$(call update_key,$(mcr_slice_DIR)/keys/route.key flow/lib/views.tcl $(KIT_LIBS_TT),$(VIEW_CORNERS))
+
+$(mcr_slice_VIEWS) &: $(mcr_slice_DIR)/keys/views.key $(mcr_slice_DIR)/final.odb
+	@mkdir -p $(mcr_slice_DIR)/views
+	@for corner in $(VIEW_CORNERS); do \
+	    echo "timing view of mcr_slice at $$corner"; \
+	    FLOW_VIEW_CORNER=$$corner $(call slice_run,$(STAGE_THREADS),views_$$corner,flow/lib/views.tcl); \
+	done
+
+$(mcr_slice_DIR)/images/final.png: $(mcr_slice_DIR)/final.odb flow/lib/image.tcl
+	@mkdir -p $(@D)
+	FLOW_DEF=$(mcr_slice_DIR)/final.def FLOW_BLOCK_LEFS= FLOW_IMAGES=$(@D) \
+	$(VIEW) flow/lib/image.tcl > $(mcr_slice_DIR)/images.log 2>&1 || { tail -20 $(mcr_slice_DIR)/images.log; exit 1; }
+
+runs/mcr_slice_route.png: $(mcr_slice_DIR)/final.odb flow/lib/image.tcl
+	FLOW_DEF=$(mcr_slice_DIR)/final.def FLOW_BLOCK_LEFS= FLOW_IMAGES=runs FLOW_IMAGE_NAME=mcr_slice_route \
+	FLOW_IMAGE_WIDTH=800 $(VIEW) flow/lib/image.tcl > $(BUILD)/pictures_route.log 2>&1 \
+	    || { tail -20 $(BUILD)/pictures_route.log; exit 1; }
+	convert $@ -colors 32 PNG8:$@
+
 # PICTURES FOR THE DOCUMENTS
 .PHONY: pictures
 pictures: $(mcr_slice_DIR)/2_place.odb $(mcr_top_DIR)/2_place.odb
@@ -126,6 +208,7 @@ pictures: $(mcr_slice_DIR)/2_place.odb $(mcr_top_DIR)/2_place.odb
 
 # TARGETS
 .PHONY: synth-slice floorplan-slice place-slice abstract-slice images-slice
+.PHONY: cts-slice groute-slice route-slice gds-slice views-slice picture-route-slice
 .PHONY: synth-top floorplan-top place-top images-top
 .PHONY: check-floorplan-mcr_slice check-floorplan-mcr_top check-floorplan test-check-floorplan ci-flow clean-flow
 
@@ -134,6 +217,11 @@ floorplan-slice: $(mcr_slice_DIR)/1_floorplan.odb
 place-slice:     $(mcr_slice_DIR)/2_place.odb
 abstract-slice:  $(mcr_slice_DIR)/mcr_slice.lef
 images-slice:    $(mcr_slice_DIR)/images/2_place.png
+cts-slice:       $(mcr_slice_DIR)/3_cts.odb
+groute-slice:    $(mcr_slice_DIR)/4_groute.odb
+route-slice:     $(mcr_slice_DIR)/final.odb
+gds-slice:       $(mcr_slice_DIR)/final.gds runs/mcr_slice_route.png
+views-slice:     $(mcr_slice_VIEWS)
 
 synth-top:       $(mcr_top_NETLIST)
 floorplan-top:   $(mcr_top_DIR)/1_floorplan.odb
@@ -164,3 +252,110 @@ clean-flow:
 	rm -rf $(BUILD)/mcr_slice $(BUILD)/mcr_top
 
 FORCE:
+
+# NETLIST CHECKS
+# Equivalence of the placed netlist with the RTL, a shift through every scan chain and a
+# four-state reset run, each on the last netlist of the flow. The top's runs take the slice's
+# placed netlist for its eight instances. Each check must refuse its kept bad case in tests/cases/.
+include tools/checks.mk
+
+CHECKS         := build/checks
+CELL_MODELS    := $(CHECKS)/cells/asap7_cells.v
+KIT_MODELS      = $(wildcard $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(KIT_DIR)/verilog/stdcell/empty.v
+SRAM_MODELS    := $(foreach sram,$(SRAMS),$(KIT_DIR)/verilog/$(sram).v)
+EQUIV_BUDGET_S ?= 1200
+
+$(CELL_MODELS): scripts/cell_models.py
+	@mkdir -p $(@D)
+	@python3 scripts/cell_models.py $@ $(KIT_MODELS)
+
+mcr_slice_CHECK_NAME    := slice
+mcr_slice_CHAINS        := 16
+mcr_slice_CLOCKS        := core_clk
+mcr_slice_SIM_BLOCKS    :=
+mcr_slice_SIM_DEPS      :=
+mcr_slice_SIM_DEFINES   :=
+mcr_slice_CHAIN_BLOCKS  :=
+mcr_top_CHECK_NAME      := top
+mcr_top_CHAINS          := 19
+mcr_top_CLOCKS          := core_clk cfg_clk
+mcr_top_SIM_BLOCKS       = $(mcr_slice_DIR)/2_place.v
+mcr_top_SIM_DEPS         = $(mcr_slice_DIR)/2_place.odb
+mcr_top_SIM_DEFINES     := +define+LEVEL_TOP
+mcr_top_CHAIN_BLOCKS     = --block mcr_slice=$(CHECKS)/scan/mcr_slice/chains.json
+
+# $(1): level, $(2): netlist, $(3): work folder, $(4): time budget in seconds
+equiv_run = EQUIV_TOP=$(1) EQUIV_RTL="$($(1)_RTL)" EQUIV_NETLIST=$(2) EQUIV_DIR=$(3) \
+            EQUIV_STAGES=$(wildcard $($(1)_DIR)/synth/stages) EQUIV_LIBS="$(KIT_LIBS_SS)" \
+            EQUIV_CLOCKS="$($(1)_CLOCKS)" EQUIV_CONSTANTS="scan_en=0 scan_mode=0" \
+            EQUIV_SCAN_OUTPUTS=scan_out EQUIV_BLACKBOXES="$($(1)_BLACKBOXES)" EQUIV_BUDGET_S=$(4) $(EQUIV)
+
+# $(1): level, $(2): netlist, $(3): testbench top, $(4): include folder
+gate_sim = $(GATE_SIM) $($(1)_SIM_DEFINES) -I scripts -I $(4) $(CELL_MODELS) $(SRAM_MODELS) \
+           $($(1)_SIM_BLOCKS) $(2) scripts/$(3).sv --top $(3) > $(4)/sim.log 2>&1
+
+# $(1): level
+define netlist_checks
+.PHONY: equiv-$($(1)_CHECK_NAME) scan-sim-$($(1)_CHECK_NAME) xcheck-$($(1)_CHECK_NAME)
+.PHONY: test-equiv-$($(1)_CHECK_NAME) test-scan-sim-$($(1)_CHECK_NAME) test-xcheck-$($(1)_CHECK_NAME)
+
+equiv-$($(1)_CHECK_NAME): $$($(1)_DIR)/2_place.odb
+	@$$(call equiv_run,$(1),$$($(1)_DIR)/2_place.v,$(CHECKS)/equiv/$(1),$(EQUIV_BUDGET_S))
+
+# The driver of one output becomes the other kind of gate, which the proof must refuse.
+test-equiv-$($(1)_CHECK_NAME): $$($(1)_DIR)/2_place.odb
+	@mkdir -p $(CHECKS)/equiv
+	@python3 scripts/netlist_edit.py $$($(1)_DIR)/2_place.v $(CHECKS)/equiv/$(1)_bad.v \
+	    --case tests/cases/$(1)_equiv_changed_gate.edit
+	@if $$(call equiv_run,$(1),$(CHECKS)/equiv/$(1)_bad.v,$(CHECKS)/equiv/$(1)_bad,600); then \
+	    echo "FAIL: the changed netlist of $(1) was proved equal to the RTL"; exit 1; \
+	fi
+	@grep -q '^1$$$$' $(CHECKS)/equiv/$(1)_bad/result || { echo "FAIL: the changed netlist gave no difference"; exit 1; }
+	@echo "ok: tests/cases/$(1)_equiv_changed_gate.edit refused"
+
+$(CHECKS)/scan/$(1)/expect.svh: $$($(1)_DIR)/2_place.odb scripts/scan_chains.py $(if $(filter mcr_top,$(1)),$(CHECKS)/scan/mcr_slice/expect.svh)
+	@mkdir -p $$(@D)
+	@python3 scripts/scan_chains.py $$($(1)_DIR)/2_place.v $$@ --chains $($(1)_CHAINS) --json $$(@D)/chains.json \
+	    $$($(1)_CHAIN_BLOCKS) > $$(@D)/chains.log || { cat $$(@D)/chains.log; rm -f $$@; exit 1; }
+	@tail -1 $$(@D)/chains.log
+
+scan-sim-$($(1)_CHECK_NAME): $(CHECKS)/scan/$(1)/expect.svh $(CELL_MODELS)
+	@$$(call gate_sim,$(1),$$($(1)_DIR)/2_place.v,scan_shift_tb,$(CHECKS)/scan/$(1)) \
+	    || { grep -E 'FAIL|ERROR|error' $(CHECKS)/scan/$(1)/sim.log | head -20; exit 1; }
+	@grep -q 'scan shift: PASS' $(CHECKS)/scan/$(1)/sim.log || { echo "FAIL: the scan shift of $(1) did not finish"; exit 1; }
+	@grep '^scan shift' $(CHECKS)/scan/$(1)/sim.log
+
+# The chains are traced on the flow's netlist and shifted through the broken one.
+test-scan-sim-$($(1)_CHECK_NAME): $(CHECKS)/scan/$(1)/expect.svh $(CELL_MODELS)
+	@mkdir -p $(CHECKS)/scan/$(1)_bad
+	@cp $(CHECKS)/scan/$(1)/expect.svh $(CHECKS)/scan/$(1)_bad/
+	@python3 scripts/netlist_edit.py $$($(1)_DIR)/2_place.v $(CHECKS)/scan/$(1)_bad/netlist.v \
+	    --case tests/cases/$(1)_scan_broken_chain.edit
+	@if $$(call gate_sim,$(1),$(CHECKS)/scan/$(1)_bad/netlist.v,scan_shift_tb,$(CHECKS)/scan/$(1)_bad); then \
+	    echo "FAIL: the broken chain of $(1) passed the scan shift"; exit 1; \
+	fi
+	@grep 'scan chain .*: FAIL' $(CHECKS)/scan/$(1)_bad/sim.log || { echo "FAIL: the run failed without a chain finding"; exit 1; }
+	@echo "ok: tests/cases/$(1)_scan_broken_chain.edit refused"
+
+xcheck-$($(1)_CHECK_NAME): $$($(1)_DIR)/2_place.odb $$($(1)_SIM_DEPS) $(CELL_MODELS)
+	@mkdir -p $(CHECKS)/xcheck/$(1)
+	@$$(call gate_sim,$(1),$$($(1)_DIR)/2_place.v,xcheck_tb,$(CHECKS)/xcheck/$(1)) \
+	    || { grep -E 'ERROR|error' $(CHECKS)/xcheck/$(1)/sim.log | head -20; exit 1; }
+	@grep 'x check: PASS' $(CHECKS)/xcheck/$(1)/sim.log || { echo "FAIL: the reset run of $(1) did not finish"; exit 1; }
+
+test-xcheck-$($(1)_CHECK_NAME): $$($(1)_DIR)/2_place.odb $$($(1)_SIM_DEPS) $(CELL_MODELS)
+	@mkdir -p $(CHECKS)/xcheck/$(1)_bad
+	@python3 scripts/netlist_edit.py $$($(1)_DIR)/2_place.v $(CHECKS)/xcheck/$(1)_bad/netlist.v \
+	    --case tests/cases/$(1)_xcheck_unreset_flop.edit
+	@if $$(call gate_sim,$(1),$(CHECKS)/xcheck/$(1)_bad/netlist.v,xcheck_tb,$(CHECKS)/xcheck/$(1)_bad); then \
+	    echo "FAIL: the flop without reset passed the reset run of $(1)"; exit 1; \
+	fi
+	@grep 'x check: .*unknown samples' $(CHECKS)/xcheck/$(1)_bad/sim.log || { echo "FAIL: the run failed without an unknown output"; exit 1; }
+	@echo "ok: tests/cases/$(1)_xcheck_unreset_flop.edit refused"
+endef
+
+$(foreach level,mcr_slice mcr_top,$(eval $(call netlist_checks,$(level))))
+
+.PHONY: check-netlists test-check-netlists
+check-netlists:      equiv-slice scan-sim-slice xcheck-slice equiv-top scan-sim-top xcheck-top
+test-check-netlists: test-equiv-slice test-scan-sim-slice test-xcheck-slice test-equiv-top test-scan-sim-top test-xcheck-top

@@ -1,3 +1,12 @@
 run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2,commit_note
 P1,mcr_slice,global placement (ideal clock; SS),35.2,0.0,-7,,,32551,6675.9,first full-size synthesis and placement at commit fcf20a6; PKEY_ENTRIES 32
 P1,mcr_top,global placement (ideal clock; SS),-106.7,-11096.2,,,,25423,3646.3,first placement of the top against the placed slice abstract at commit fcf20a6
+C1,mcr_slice,clock tree (SS+FF; placement estimates),15.4,0.0,-2.0,,,40124,7404.8,SRAM clocks on leaf nets and hold margin 10 ps; hold repair stopped at its buffer limit (7068); netlist of P1
+C2,mcr_slice,clock tree (SS+FF; placement estimates),18.0,0.0,5.6,,,42046,7527.0,SRAM clock buffers beside the pins and hold margin 5 ps; 8980 hold buffers mostly on scan shift paths
+R1,mcr_slice,detailed route (on C2),,,,0,0,,,filler step stopped on DPL-0050 (no SLVT fillers); the first figures after it were read without wires and are discarded
+R2,mcr_slice,routed and extracted (SS+FF),28.9,0.0,8.0,0,0,43325,7652.7,repair on extracted wires; sign-off slack passes (30.3/7.2 ps); electrical fails port_buffers on 21 ports
+C3,mcr_slice,clock tree (SS+FF; placement estimates),27.8,0.0,6.9,,,35407,6867.5,netlist with PKEY_ENTRIES 16 (b9d2778); scan chains reordered by clock leaf; 3182 hold buffers
+R3,mcr_slice,routed and extracted (SS+FF),30.7,0.0,9.1,0,0,36820,6990.7,on C3
+R4,mcr_slice,routed and extracted (SS+FF),33.9,0.0,9.0,0,0,36764,6991.7,23 port buffers; sign-off slack passes (32.0/8.6 ps) and electrical fails port_buffers on the 16 scan outputs (lockup latches)
+R5,mcr_slice,global route (SS+FF; route estimates),28.5,0.0,5.5,0,,36025,6931.1,M2-M6; 5518 overflow tracks at the first routes and none after 5 rounds
+R5,mcr_slice,routed and extracted (SS+FF),33.1,0.0,9.0,0,0,36774,6990.4,39 port buffers with the scan outputs; sign-off passes every item of slack (33.7/8.7 ps) electrical placement macros grid routing antenna and clocks but the pending rows

@@ -1,0 +1,26 @@
+source flow/lib/stage.tcl
+
+# HAND-OFF VIEWS
+# One corner a session: with several corners loaded, a view takes the slow corner's clock-to-output
+# and hides hold at the level above. The constraints are read without the driving cell on the
+# inputs, which the model would count into every arc, and with the tree built, so that the port
+# budgets count from its mean arrival; they are read again once the wires are, to find it. The
+# abstract LEF goes with the slow corner's session.
+set corner $::env(FLOW_VIEW_CORNER)
+foreach lib $::env(KIT_LIBS_[string toupper $corner]) {
+    read_liberty $lib
+}
+read_db $build/final.odb
+set ::timing_views 1
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+read_spef $build/final.spef
+read_constraints $::env(FLOW_SDC)
+
+set views $build/views
+file mkdir $views
+if {$corner eq "ss"} {
+    write_abstract_lef -bloat_occupied_layers $views/$level.lef
+}
+write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
+report_checks -path_delay min_max -format end -group_path_count 5 > $reports/views_$corner.rpt
