@@ -33,6 +33,16 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched by script after synthesis, and the RTL ties scan_out low"
 
 [[allow]]
+what = "latch"
+names = ["scan_lockup_scan_out*"]
+reason = "one lockup latch ends each scan chain; it is transparent while core_clk is low, so the next slice's first scan flop takes the bit half a cycle later whatever the skew between the slices"
+
+[[allow]]
+what = "unread_input"
+names = ["bcast_length[0]", "bcast_length[1]"]
+reason = "every accepted packet length is 2 modulo 4, because the top rejects any other, so the slice takes the two low bits as known"
+
+[[allow]]
 what = "unread_input"
 names = ["scan_mode"]
 reason = "the test-mode input is held by the tester and read by no cell, because the clock gates take scan_en and the resets have no test bypass"
