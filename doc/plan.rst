@@ -210,8 +210,10 @@ Top and slice connections
      - 16 chains through the slice.
 
 The configuration ring starts at the ring master at the west end of the band, passes through slices 0 to
-7, and returns along the band. The master sends one request at a time. The addressed slice consumes it,
-performs it and puts the response on the ring, so the band carries no per-slice read-data buses. A
+7, and returns along the band. Each slice registers the ring at its input and at its output, with the
+address compare between the two, so a slice adds two cycles. The master sends one request at a time. The
+addressed slice consumes it, performs it and puts the response on the ring, so the band carries no
+per-slice read-data buses. A
 group-table access waits in its ring stop for the first broadcast slot after it arrived. The master asks
 the descriptor input for a slot once the request can have reached slice 7, and again every 16 cycles until
 the response returns, because a slot that passes during the initialization is not used.
