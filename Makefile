@@ -44,7 +44,7 @@ export KIT_LIBS_SS KIT_LIBS_FF KIT_LIBS_TT
 
 # Library files that each stage sources; pictures and views have rules of their own.
 FLOORPLAN_LIB := $(addprefix flow/lib/,stage.tcl kit.tcl constraints.tcl macros.tcl pins.tcl)
-PLACE_LIB     := $(addprefix flow/lib/,checks.tcl figures.tcl)
+PLACE_LIB     := $(addprefix flow/lib/,checks.tcl figures.tcl spares.tcl)
 SCAN_LIB      := flow/lib/scan.tcl
 
 include flow/mcr_slice/config.mk

@@ -10,3 +10,10 @@ R3,mcr_slice,routed and extracted (SS+FF),30.7,0.0,9.1,0,0,36820,6990.7,on C3
 R4,mcr_slice,routed and extracted (SS+FF),33.9,0.0,9.0,0,0,36764,6991.7,23 port buffers; sign-off slack passes (32.0/8.6 ps) and electrical fails port_buffers on the 16 scan outputs (lockup latches)
 R5,mcr_slice,global route (SS+FF; route estimates),28.5,0.0,5.5,0,,36025,6931.1,M2-M6; 5518 overflow tracks at the first routes and none after 5 rounds
 R5,mcr_slice,routed and extracted (SS+FF),33.1,0.0,9.0,0,0,36774,6990.4,39 port buffers with the scan outputs; sign-off passes every item of slack (33.7/8.7 ps) electrical placement macros grid routing antenna and clocks but the pending rows
+T1,mcr_top,global placement (ideal clock; SS),-156.1,-18565.9,,,,26124,3740.5,placed again against the routed slice's views; a region on the reference counts gave -621 ps and was dropped
+T2,mcr_top,clock tree (SS+FF; placement estimates),0.0,0.0,-16.0,,,32600,4404.0,tree on the slices' insertion delay; 4514 hold buffers on the stream nets with no room for them
+T3,mcr_top,clock tree (SS+FF; placement estimates),19.0,0.0,-7.7,,,32659,4407.7,stream nets kept as they are and slice clock pins set in their hold window (slices 6 and 7 later); stream ports of slices 4 to 7 miss hold at FF
+T4,mcr_top,global route (stopped),,,,90892,,32659,4407.7,slice's layer reserves; overflow did not converge and the run was stopped
+T5,mcr_top,global route (SS+FF; route estimates),-253.7,-76733.8,-44.6,24,,41560,5149.8,no layer reserve; clock on M2-M7 came 150 ps late; not routed further
+T6,mcr_top,global route (SS+FF; route estimates),-415.5,-93633.2,-9.0,106,,38645,4906.1,clock on M5-M7; band too congested for the top's wiring; SLVT 25.8%; detailed route not started
+R6,mcr_slice,routed and extracted (SS+FF),26.8,0.0,5.1,0,0,37985,7147.9,spare units placed after global placement (2.8% of cell area at placement); lockup latches named without bus brackets

@@ -280,7 +280,8 @@ proc chain_step {net} {
 
 set scan_flop_count 0
 foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
+    # Spare flops wait unstitched until an ECO takes one.
+    if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         incr scan_flop_count
     }
 }

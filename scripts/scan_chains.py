@@ -60,7 +60,9 @@ for part in body.split(";"):
         if pin in OUTPUT_PINS and net:
             driver[net] = (name, pin)
 
-scan_flops = {name for name, (master, _) in instances.items() if master.startswith(args.scan_flop)}
+# Spare flops wait unstitched until an ECO takes one.
+scan_flops = {name for name, (master, _) in instances.items()
+              if master.startswith(args.scan_flop) and not name.startswith("spare_")}
 
 # CHAINS
 seen = set()

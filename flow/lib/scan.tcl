@@ -139,7 +139,10 @@ proc stitch_chain {flops in_port out_port latch_master keep_off_end} {
         }
     }
     set tail [lindex $flops end]
-    set latch [odb::dbInst_create $block [$db findMaster $latch_master] "scan_lockup_$out_port"]
+    # The latch's name carries no bus brackets: extraction and power analysis lost the nets of a
+    # latch named after its port bit.
+    set latch_name "scan_lockup_[string map {[ _ ] {}} $out_port]"
+    set latch [odb::dbInst_create $block [$db findMaster $latch_master] $latch_name]
     [$latch findITerm D] connect $previous
     [$latch findITerm CLK] connect [[$tail findITerm CLK] getNet]
     [$latch findITerm Q] connect [free_output $out_port]

@@ -8,4 +8,4 @@ mcr_slice_STAGE_FILES     = flow/mcr_slice/setup.tcl flow/mcr_slice/floorplan.tc
 
 # Scan insertion hooks: flop swap after the floorplan, stitching by location after placement
 mcr_slice_POST_FLOORPLAN_TCL    = flow/mcr_slice/scan_swap.tcl
-mcr_slice_POST_GLOBAL_PLACE_TCL = flow/mcr_slice/scan_stitch.tcl
+mcr_slice_POST_GLOBAL_PLACE_TCL = flow/mcr_slice/scan_stitch.tcl flow/mcr_slice/spares.tcl
