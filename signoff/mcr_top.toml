@@ -3,7 +3,7 @@ design = "design.json"
 
 # Folder of the slice's views; an early run can point it at a view of the placed slice.
 [vars]
-slice_views = "build/flow/mcr_slice"
+slice_views = "build/flow/mcr_slice/views"
 
 [files]
 synth = "build/flow/mcr_top/synth/mcr_top.v"
