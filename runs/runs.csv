@@ -17,3 +17,5 @@ T4,mcr_top,global route (stopped),,,,90892,,32659,4407.7,slice's layer reserves;
 T5,mcr_top,global route (SS+FF; route estimates),-253.7,-76733.8,-44.6,24,,41560,5149.8,no layer reserve; clock on M2-M7 came 150 ps late; not routed further
 T6,mcr_top,global route (SS+FF; route estimates),-415.5,-93633.2,-9.0,106,,38645,4906.1,clock on M5-M7; band too congested for the top's wiring; SLVT 25.8%; detailed route not started
 R6,mcr_slice,routed and extracted (SS+FF),26.8,0.0,5.1,0,0,37985,7147.9,spare units placed after global placement (2.8% of cell area at placement); lockup latches named without bus brackets
+P2,mcr_top,global placement (ideal clock; SS),-37.6,-693,,,,26564,,top RTL with staged register read and split count update at commit 452edf8
+S2,mcr_slice,whole sign-off run on R5,33.7,0.0,8.7,0,0,36774,6990.4,every judged check passes; parasitics power and ir could not run on lockup-latch names

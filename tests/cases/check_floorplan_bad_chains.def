@@ -1,5 +1,5 @@
 VERSION 5.8 ;
-# Faults: chain 3 is cut between its two flops, and the flop spare_flop is on no chain.
+# Faults: chain 3 is cut between its two flops, and the flop stray_flop is on no chain.
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN mcr_slice ;
@@ -58,7 +58,7 @@ COMPONENTS 49 ;
     - chain15_a SDFHx1_ASAP7_75t_L + PLACED ( 20000 32000 ) N ;
     - chain15_b SDFHx1_ASAP7_75t_L + PLACED ( 60000 32000 ) N ;
     - scan_lockup15 DLLx1_ASAP7_75t_L + PLACED ( 100000 32000 ) N ;
-    - spare_flop SDFHx1_ASAP7_75t_L + PLACED ( 60000 40000 ) N ;
+    - stray_flop SDFHx1_ASAP7_75t_L + PLACED ( 60000 40000 ) N ;
 END COMPONENTS
 PINS 32 ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
