@@ -25,94 +25,94 @@ First review
        copy's first beat came L + 4 to L + 6 cycles after the last one: one-beat copies ran at 43 to 63 Gb/s.
      - A first-beat flag travels with each beat and restarts the VCRC state. Launch depends only on the
        partition result, landing space and credits.
-     - not yet
+     - Bench runs seam at read latency 4 and 6: back-to-back one-beat copies, gap at most 1.
    * - DR-2
      - high
      - With eight landing entries an entry is held L + 4 = 10 cycles at L = 6, so a long copy ran at 8 beats in
        10 cycles (about 450 Gb/s) with idle cycles inside the copy.
      - Ten landing entries.
-     - not yet
+     - Bench runs seam and workload at read latency 6: long copies at one beat a cycle.
    * - DR-3
      - medium
      - Rewrite fields came only from the fetch's 4-copy look-ahead, freed at launch + L + 3, so one-beat copies
        came 2.5 to 3 cycles apart.
      - Each launched copy's rewrite fields go into a 10-entry FIFO beside the data.
-     - not yet
+     - Bench runs seam: one-beat copies with distinct DLID, SLID and SL, and a full rewrite FIFO behind MAC stalls.
    * - DR-4
      - medium
      - A fixed-priority free-handle encoder at one descriptor a cycle: low handles with zero-count groups free
        every cycle, and a high handle freed with them is never returned.
      - Round-robin search from the handle after the last one returned, at most 128 cycles of wait.
-     - not yet
+     - Bench run handles: a high handle freed during zero-count traffic returns within 128 cycles.
    * - DR-5
      - medium
      - The group-table access slot was broadcast 3 to 4 cycles after the request, but the ring takes 8 or more
        cycles to reach slice 7. The slot passed unused and ``cfg_ack`` never rose.
      - The ring stop holds the access until the first slot after it arrives; the master asks for a slot after
        the ring's forward latency, and again every 16 cycles.
-     - not yet
+     - Bench run cfg_traffic: group-table writes and reads in every slice, slice 7 included, during traffic.
    * - DR-6
      - high
      - A ``cfg_rst_n`` pulse during a slice read, then a write in the first cycle after it: the core's late
        acknowledge answered the write with the old read data, and the write was never made.
      - The core takes address and data when it takes a request and returns busy and done levels through
        synchronizers; the ``cfg_clk`` side forwards only while both read low, after either reset too.
-     - not yet
+     - Bench run resets: register-port reset in mid-read, then an access in its first cycle.
    * - DR-7
      - high
      - The buffer sent credits as it left reset; the slices left reset later and dropped them for good.
      - Registered ``sb_ready`` per slice; the buffer sends credits only after it sees ``sb_ready``.
-     - not yet
+     - Bench run resets: core reset in mid-traffic, then full rate with all credits.
    * - DR-8
      - high
      - B0 change 1 needed bit 36 beside each copy through four fetch entries and a pipeline register, at
        least five new flops, where B0 allows one.
      - A0 carries the corrected bit 36 to the launch decision's input register, kept through synthesis, and
        the launch cone keeps room for one more term. See also DR-16.
-     - not yet
+     - RTL carries the bits to the launch register; the B0 change is not built yet.
    * - DR-9
      - medium
      - A core reset in the middle of a copy: ``axis_tvalid`` falls without ``tlast``, and a MAC that is not
        reset appends the next copy to the fragment.
      - The port MACs are reset with the core domain, as the specification states.
-     - not yet
+     - Bench run resets: core reset in mid-copy; the MAC model discards the fragment.
    * - DR-10
      - medium
      - Ingress reused a handle three cycles after its first descriptor. ``counted`` is set only at T7, so the
        second descriptor passed the check, and the handle was later freed twice.
      - A ``busy`` bit per handle from acceptance until ``free_handle`` returns it.
-     - not yet
+     - Bench run handles: reuse at 1, 3 and 7 cycles, while pending and in the cycle of return.
    * - DR-11
      - medium
      - A double-bit error made a group entry read as valid with count 0, which would set the B0 zero-count flag
        on a memory error.
      - A double-bit error makes the entry read as invalid.
-     - not yet
+     - Bench run ecc: double errors in group entries read as invalid and make no copies.
    * - DR-12
      - medium
      - The slice was sized on synthesized cells, but cells count as placed; repair and hold buffers add 8 to
        24% and took the planned outline to 53 to 58% utilization.
      - The slice is sized on placed area and ``PKEY_ENTRIES`` is chosen against the placed count.
-     - not yet
+     - Runs P1 and R6: placed cells and utilization in the run table.
    * - DR-13
      - medium
      - With 50 um bumps the SRAMs alone give about 1.5% of drop at the top, and logic takes it to 2.1 to
        2.3%, over a 2.0% share.
      - The 3% is split as 0.5% in the slice and 2.5% at the top.
-     - not yet
+     - Not yet: no IR result at either level.
    * - DR-14
      - medium
      - A 35 um spare grid reaches 24.75 um only at its nodes; a 3 um cluster puts the flop about 26 um away,
        and the top's channels and margins were 150 um from any spare.
      - A 30 um grid, nodes on SRAMs moved to their edge, hard blockages in the top's channels and margins,
        and a check over every point of the die.
-     - not yet
+     - Spare check, refusing its kept 35 um case; the top has no spares in the flow yet.
    * - DR-15
      - medium
      - The count return from the far slices (about 430 um of band) and the eight-way sum in one cycle took
        770 to 1,070 ps against 909 ps.
      - A second return register in the middle of the band; the count reaches the reference count at T8.
-     - not yet
+     - Latency assertions in every bench run; the top misses placed timing by 37.6 ps (run P2).
 
 Second review
 -------------
@@ -137,7 +137,7 @@ the plan now carries the fix.
        must be dropped.
      - A0 carries the packet's P_Key bit 15 beside bit 36 to the launch decision's input register, and keeps
        both through synthesis.
-     - not yet
+     - RTL carries both bits to the launch register; the B0 change is not built yet.
    * - DR-17
      - high
      - The group tables are SRAM and start with random contents. A random 34-bit word decodes as clean or
@@ -145,7 +145,7 @@ the plan now carries the fix.
        slice would send up to 512 copies to random LIDs.
      - Every slice writes all 1,024 group entries as invalid after each core reset (256 cycles), with
        ``desc_ready`` low and group-table accesses waiting meanwhile.
-     - not yet
+     - Bench run lengths: unwritten groups read invalid and make no copies; every run checks the initialization time.
    * - DR-18
      - high
      - The reset synchronizer's output falls asynchronously into synchronously reset flops. At the edge
@@ -153,7 +153,7 @@ the plan now carries the fix.
        address and data flops load 0, and the core then writes wrong data to a wrong address.
      - Reset assertion is synchronized too (two plain flops after the synchronizer), and the ``cfg_clk``
        side's address and data flops have no reset and load only when a request is forwarded.
-     - not yet
+     - The reset synchronizer and the crossings check; the race itself is not reproducible in zero-delay simulation.
    * - DR-19
      - medium
      - ``desc_length`` did not say whether it counts the VCRC. If it does not, a packet of 64 bytes through the
@@ -161,7 +161,7 @@ the plan now carries the fix.
        the old VCRC is covered and another appended.
      - ``desc_length`` counts the stored VCRC, is 2 modulo 4, and is checked at the top. The VCRC covers
        bytes 0 to L-3 and replaces bytes L-2 and L-1, always within one beat.
-     - not yet
+     - Bench run lengths: bad lengths rejected and returned, L of 14, 66, 130 and 4222 with their VCRC.
 
 Review of the changed plan
 --------------------------
@@ -185,40 +185,40 @@ crossing, ring and flow-control rules were reviewed again, with only the require
        cycle after the reset was forwarded, and was acknowledged with the write's read data.
      - The busy and done synchronizers have no reset, so the ``cfg_clk`` side sees the core's real state
        right after its own reset.
-     - not yet
+     - Bench run resets covers a register-port reset in mid-read and a read in its first cycle after; the exact case with a group write during the initialization is not run.
    * - DR-21
      - high
      - The core raised done for a read and ``core_rst_n`` fell 0.5 ns later. A ``cfg_clk`` edge had already
        sampled done, so the ``cfg_clk`` side captured read data that the reset had cleared.
      - The read-data hold register has no reset. The specification allows the acknowledge of an access
        finished before a core reset to rise during it.
-     - not yet
+     - Not yet: no run sweeps a core reset across the acknowledge window.
    * - DR-22
      - medium
      - A copy-table commit repeated after a core reset used a staged lower word that the reset had cleared,
        so a good entry became DLID 0, SLID 0 with correct check bits.
      - The staged lower word has no reset and a commit does not clear it.
-     - not yet
+     - Not yet: the reference model keeps the staged word across a reset, but no run repeats a commit across one.
    * - DR-23
      - medium
      - The top's own logic took its reset two edges before the slices, so ``axis_tvalid`` was still driven four
        cycles into a reset, and ``desc_ready`` could rise while the slices were still initializing.
      - The top takes its core reset from the same pipeline depth as the slices, the stall path resets to
        stalled, and the specification's bounds are 6 cycles for assertion and 10 for release.
-     - not yet
+     - Bench checks outputs in every reset and initialization; four-state reset check on both netlists.
    * - DR-24
      - medium
      - One-beat copies D1 (passes), D2 (3 copies, all dropped), D3 (passes) left 3 idle cycles between D1's
        and D3's copies, and drop releases could delay a landed release, breaking the free-handle bound.
      - Landed releases go first on the release port. The specification lets each dropped copy cost one
        cycle; the gap bound holds for copies that pass.
-     - not yet
+     - Bench run partition drops copies between passing ones; the gap bound with drops is not measured.
    * - DR-25
      - medium
      - Beside the copy SRAMs, a point in the centre of a 5 um channel was 24.4 um from the nearest spare node
        on a 30 um grid, which left 0.6 um for the cluster.
      - A node pitch of 7.5 um along the inner edges of the SRAM columns (worst case 21.1 um).
-     - not built yet
+     - Spare check on the slice: worst row point 18.8 um (run R6).
    * - DR-26
      - low
      - The specification said that ``cfg_ack`` does not rise during the initialization, but also that only
