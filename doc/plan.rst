@@ -347,6 +347,25 @@ Inside the slice the SRAMs line the west and east edges, three a side with their
 from the landing buffer at the north edge to the skid buffer at the south edge. The top's channels and
 margins carry hard placement blockages.
 
+Band height, proposed revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's own logic places at about 26,000 cells and reaches 30,000 to 40,000 after its clock tree and
+repair. The 20.52 um band cannot carry its wiring: global routing overflowed in runs T4 to T6 and T8, and
+setup ended 250 to 415 ps short. The same netlist in a band of 30.78 um (trial run T7, with the die made
+taller) routed with no overflow and +14.5 ps of setup at SS. The band therefore needs about 31 um.
+
+A taller die at 5:1 would also be wider and leave margins of about 26 um beside the row of slices, where
+no cell may stand and the spare-flop reach fails. Instead the slice becomes wider and lower at the same
+area. With the slice die kept at about 19,315 um2, the die width 8w + 38.6 um must equal five times its
+height h + 31 + 2.16 um:
+
+- 8w - 5 x 19,315 / w = 127.2, so w = 118.1 um and h = 163.5 um;
+- die 983.4 x 196.7 um, band 31.0 um;
+- each SRAM column (two group banks and a copy bank, 126 um of SRAM) still fits in 163.5 um.
+
+This revision is not yet in the flow; the runs so far use the outline of run P1.
+
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
 
