@@ -235,3 +235,56 @@ most 7 cycles from the last ``sb_rd_valid``, 9 for no copies); ten landing entri
 request not yet taken; a slot that passes during the initialization; the two flops for B0 change 1; the
 floorplan at 899 um of slices in a 905 x 181 um die; pin pitch on the slice edges; band tracks; and SRAM power
 density of 1.66 W/mm2 over a slice.
+
+Review of the band-height revision
+----------------------------------
+
+The proposed 31 um band with a wider, lower slice (see the plan, "Band height, proposed revision") was
+reviewed with the requirements, the plan and the kit's views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-27
+     - medium
+     - 118.1 x 163.5 um is 2,187.04 sites by 605.56 rows, and a slice pitch of 123.122 um is not a multiple of
+       the 0.432 um step of sites, M3 and M5, so slice 7's pins would sit 0.014 um off the top's tracks.
+     - A slice of 118.098 x 163.62 um (2,187 sites, 606 rows) and the 30.78 um band of T7.
+     - not yet: the revision is not in the flow
+   * - DR-28
+     - low
+     - In the lower slice the copy banks' keep-out starts at 32.94 um, inside the 2 to 36 um window of the ring
+       and scan pins, so about 6 of the 69 west-edge pins face the bank's M4 obstruction.
+     - Take the window's top from the lowest bank's keep-out by query.
+     - not yet
+   * - DR-29
+     - low
+     - Slice 7's ``scan_out`` reaches the west-edge test pins over about 1,110 um: 4,000 + 777 + 30 = 4,807 ps
+       against the 4,700 ps shift budget; only the lockup latch's early launch covers it.
+     - Put ``scan_out[15:0]`` at the east end, or budget 4,850 ps.
+     - not yet
+   * - DR-30
+     - low
+     - The ``sb_*`` allowance of 40 ps assumed 25 um of wire from top pin to slice pin; the taller band makes it
+       32.1 um, about 5 ps more.
+     - 45 ps, a slice budget of 485 ps in and out.
+     - not yet
+   * - DR-31
+     - medium
+     - The slice's spare grid starts 2.81 and 2.16 um inside the die, so its south-west corner is 23.3 um and
+       a channel's south end 23.9 um from a node, which leaves about 1 um for the cluster.
+     - Spare nodes at the slice's south corners, or the outer grid rows within 10 um of the core edge.
+     - Spare check on the placed top, which samples corners and channel ends; not yet run with the top's spares.
+   * - DR-32
+     - medium
+     - Trial T7 ran on a die 27 um narrower, so each half-band path grows by about 10 ps against 0 ps of slack
+       after repair, and T7 also ended at -10.1 ps of hold at FF with 107 supply markers on M8 and M9.
+     - Route and extract the revised outline at both corners before adopting it.
+     - not yet
+

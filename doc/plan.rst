@@ -361,10 +361,14 @@ area. With the slice die kept at about 19,315 um2, the die width 8w + 38.6 um mu
 height h + 31 + 2.16 um:
 
 - 8w - 5 x 19,315 / w = 127.2, so w = 118.1 um and h = 163.5 um;
-- die 983.4 x 196.7 um, band 31.0 um;
-- each SRAM column (two group banks and a copy bank, 126 um of SRAM) still fits in 163.5 um.
+- on the placement grid (0.054 um sites, 0.27 um rows) that is a slice of 118.098 x 163.62 um (2,187 sites by
+  606 rows) under the 30.78 um band of run T7, a die of 982.8 x 196.56 um;
+- each SRAM column (two group banks and a copy bank, 126 um of SRAM) still fits.
 
-This revision is not yet in the flow; the runs so far use the outline of run P1.
+The review of this revision (DR-27 to DR-32) asks that the slice pitch stay a multiple of 0.432 um, that the
+west and east pin windows be taken from the lowest SRAM's keep-out, and that the revised outline be routed
+and extracted at both corners before it is adopted, because T7 ran on the narrower die. This revision is not
+yet in the flow; the runs so far use the outline of run P1.
 
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
