@@ -359,5 +359,6 @@ $(foreach level,mcr_slice mcr_top,$(eval $(call netlist_checks,$(level))))
 .PHONY: check-netlists test-check-netlists
 check-netlists:      equiv-slice scan-sim-slice xcheck-slice equiv-top scan-sim-top xcheck-top
 test-check-netlists: test-equiv-slice test-scan-sim-slice test-xcheck-slice test-equiv-top test-scan-sim-top test-xcheck-top
+include flow/mcr_top/stages.mk
 include ci.mk
 include scripts/layout_checks.mk

@@ -19,3 +19,7 @@ T6,mcr_top,global route (SS+FF; route estimates),-415.5,-93633.2,-9.0,106,,38645
 R6,mcr_slice,routed and extracted (SS+FF),26.8,0.0,5.1,0,0,37985,7147.9,spare units placed after global placement (2.8% of cell area at placement); lockup latches named without bus brackets
 P2,mcr_top,global placement (ideal clock; SS),-37.6,-693,,,,26564,,top RTL with staged register read and split count update at commit 452edf8
 S2,mcr_slice,whole sign-off run on R5,33.7,0.0,8.7,0,0,36774,6990.4,every judged check passes; parasitics power and ir could not run on lockup-latch names
+T7,mcr_top,routed and extracted (SS+FF; trial outline 955.8 x 201.42),14.5,0.0,-10.1,0,107,34123,4488.5,trial only: band 30.78 um; no overflow; the 107 markers are VDD/VSS on M8/M9 and the rails at the slices' edge; outline not adopted
+T8,mcr_top,global route (SS+FF; route estimates),-300.9,-114162.4,-27.6,271,,42256,5265.5,redone on the slice's new views with the M4 tracks on the slices' grid; same congestion as T6; SLVT 30.8%; detailed route not started
+T9,mcr_top,routed and extracted (SS+FF; trial outline 955.8 x 201.42),13.2,0.0,-16.7,0,0,36866,4782.8,trial only: T7 with M8/M9 straps 1.0 um apart and no row on the slices' edge; clean route; outline not adopted
+T10,mcr_top,global route (SS+FF; route estimates),-492.2,-218114.8,-38.9,164,,37602,4860.7,flow as left: M4 tracks on the slices' grid; M8/M9 straps 1.0 um apart; no row on the slices' edge; band congestion as T6; SLVT 28.8%; detailed route not started

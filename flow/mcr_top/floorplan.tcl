@@ -16,6 +16,21 @@ initialize_floorplan -site asap7sc7p5t \
 make_kit_tracks
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
+# The slices stand at y = core_margin, half an M4 pitch off the top's M4 tracks, and their ring and
+# scan pins lie on their own M4 tracks at the west and east edges. The top's M4 tracks are laid
+# again to continue the slices' tracks; on the kit's tracks the router found no access to those
+# 1,071 pins (DRT-0073).
+set block [ord::get_db_block]
+set layer [[ord::get_db_tech] findLayer M4]
+set grid [$block findTrackGrid $layer]
+set x_offset [ord::dbu_to_microns [lindex [$grid getGridPatternX 0] 0]]
+set x_pitch  [ord::dbu_to_microns [lindex [$grid getGridPatternX 0] 2]]
+set y_pitch  [ord::dbu_to_microns [lindex [$grid getGridPatternY 0] 2]]
+set y_offset [ord::dbu_to_microns [lindex [$grid getGridPatternY 0] 0]]
+set slice_y_offset [expr {fmod($core_lly + $y_offset, $y_pitch)}]
+odb::dbTrackGrid_destroy $grid
+make_tracks M4 -x_offset $x_offset -x_pitch $x_pitch -y_offset $slice_y_offset -y_pitch $y_pitch
+
 # SLICES
 # u_slice_0 at the west end. The row of slices is centred in the core, and the channels and the
 # margins beside the row carry hard placement blockages, so the band alone holds the top's cells.
@@ -57,9 +72,12 @@ if {$core_urx > $previous} {
 
 # TAPS
 # A halo as wide as a channel takes the rows out of the channels and margins, so no tap or
-# endcap stands under their blockages; the band's rows start right above the slices.
+# endcap stands under their blockages.
+set row_height 0.27
+# One row is also left out above the slices: the ground rail of a row that starts on their edge
+# overlaps their obstruction on M1 and M2.
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-    -halo_width_x $slice_channel -halo_width_y 0
+    -halo_width_x $slice_channel -halo_width_y $row_height
 
 # POWER
 source flow/mcr_top/pdn.tcl

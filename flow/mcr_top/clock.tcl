@@ -1,0 +1,140 @@
+source flow/lib/stage.tcl
+source flow/lib/corners.tcl
+source flow/lib/macros.tcl
+source flow/lib/checks.tcl
+source flow/lib/figures.tcl
+source flow/lib/clock.tcl
+source flow/lib/scan_order.tcl
+source flow/lib/port_buffers.tcl
+source flow/mcr_top/setup.tcl
+source flow/mcr_top/corners.tcl
+
+set corners {ss ff}
+open_top_corners 2_place $corners
+
+# PORT BUFFERS
+# The clocks and the test enables, which hold their value in each mode, keep their nets. The
+# shared-buffer and stream ports meet only the slices' pins.
+buffer_logic_ports BUFx4f_ASAP7_75t_L {core_clk cfg_clk scan_en scan_mode}
+
+# CLOCK TREE
+# The trunk runs along the band from the middle of the north edge. Each slice's clock pin is a
+# sink whose insertion delay the tree builder takes from the slice's timing view (about 190 ps at
+# SS), so a slice pin is reached that much before the band's registers. Clock wires are estimated
+# on M5, as in the slice.
+set_wire_rc -clock -layer M5
+set clock_buffer   BUFx12f_ASAP7_75t_L
+set clock_max_skew 30
+set slice_clock_buffer BUFx4f_ASAP7_75t_L
+set slice_clock_step   8.0
+clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] -no_inverters \
+    -max_skew $clock_max_skew
+
+# SLICE CLOCK PINS
+# The stream ports meet a slice pin with no cell between, so their hold at FF is set by the
+# slice's clock alone: a later clock helps the outputs and hurts axis_tready. Each slice's clock
+# pin is moved to the middle of that window, by buffers beside the pin where the outputs have
+# the smaller slack. Port budgets count from the tree's mean arrival once the tree stands.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+foreach inst [block_insts_of $slice_master] {
+    set name [$inst getName]
+    set index [string range $name [string length u_slice_] end]
+    set input [find_timing_paths -from [get_ports "axis_tready\[$index\]"] -path_delay min -corner ff]
+    set output [find_timing_paths -through [get_pins $name/axis_t*] -to [all_outputs] -path_delay min -corner ff]
+    set input_slack [expr {1e12 * [$input slack]}]
+    set output_slack [expr {1e12 * [$output slack]}]
+    set count [expr {max(0, int(round(($input_slack - $output_slack) / 2.0 / $slice_clock_step)))}]
+    lassign [iterm_center [$inst findITerm core_clk]] x y
+    for {set buffer 0} {$buffer < $count} {incr buffer} {
+        insert_buffer -buffer_cell $slice_clock_buffer -load_pins [get_pins $name/core_clk] \
+            -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 1.0 + $buffer}]] \
+            -buffer_name clkbuf_${name}_$buffer -net_name clknet_${name}_$buffer
+    }
+    puts [format "clock: %s hold at FF %.1f ps at axis_tready, %.1f ps at the stream outputs, %d buffers added" \
+        $name $input_slack $output_slack $count]
+}
+estimate_parasitics -placement
+
+# The stream ports meet a slice pin and nothing else, and there is no row for a cell below the
+# slices, so their wires stay single. The shared-buffer wires cross the band, where hold
+# buffers can stand on their way.
+set port_nets 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1 || ![string match axis_* [$bterm getName]]} {
+        continue
+    }
+    set load [[lindex [$net getITerms] 0] getInst]
+    if {[[$load getMaster] getName] eq $slice_master} {
+        set_dont_touch [get_nets [$net getName]]
+        incr port_nets
+    }
+}
+puts "ports: $port_nets stream nets between a top pin and a slice pin kept as they are"
+
+# SCAN ORDER
+# Chains 16 to 18 hold the top's own flops; chains 0 to 15 pass through the slices and keep
+# their order. Each chain is ordered by clock leaf, as in the slice, to spare hold buffers on
+# the shift paths between leaves.
+set leaf_changes_before 0
+set leaf_changes_after 0
+foreach chain {16 17 18} {
+    set in_port "scan_in\[$chain\]"
+    lassign [trace_chain $in_port] flops latch
+    set head [[[lindex $flops 0] findITerm SI] getNet]
+    set ordered [order_by_leaf $flops]
+    incr leaf_changes_before [count_leaf_changes $flops]
+    incr leaf_changes_after [count_leaf_changes $ordered]
+
+    foreach flop $ordered {
+        [$flop findITerm SI] disconnect
+    }
+    [$latch findITerm D] disconnect
+    set previous $head
+    foreach flop $ordered {
+        [$flop findITerm SI] connect $previous
+        set previous [[$flop findITerm QN] getNet]
+    }
+    [$latch findITerm D] connect $previous
+
+    if {[llength [lindex [trace_chain $in_port] 0]] != [llength $flops]} {
+        error "scan chain $chain lost flops in reordering"
+    }
+}
+puts "scan: leaf changes along chains 16 to 18 $leaf_changes_before before reordering, $leaf_changes_after after"
+puts "scan: [remove_unloaded_buffers] buffers that fed only scan inputs removed"
+estimate_parasitics -placement
+read_constraints $::env(FLOW_SDC)
+
+# TIMING REPAIR
+# Setup at SS and hold at SS and FF, with the slices timed through their views. The setup margin
+# covers what routing adds; the hold margin is the one the slice uses.
+set setup_margin 10
+set hold_margin  5
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+detailed_placement
+
+# REPORTS
+estimate_parasitics -placement
+set stream [open $reports/cts_clock.rpt w]
+puts $stream [report_port_tree core_clk]
+puts $stream [report_port_tree cfg_clk]
+puts $stream [report_port_tree scan_en]
+close $stream
+foreach corner $corners {
+    report_clock_skew -corner $corner >> $reports/cts_clock.rpt
+    report_clock_latency -corner $corner >> $reports/cts_clock.rpt
+}
+report_slice_clock_balance $reports/cts_clock.rpt $corners
+report_cts -out_file $reports/cts_tree.rpt
+report_corner_paths cts $corners
+write_figures $reports/cts_figures.txt
+write_corner_figures $reports/cts_figures.txt $corners
+puts [exec cat $reports/cts_clock.rpt]
+
+run_flow_checks {R0}
+save_stage 3_cts

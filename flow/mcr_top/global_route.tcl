@@ -1,0 +1,55 @@
+source flow/lib/stage.tcl
+source flow/lib/corners.tcl
+source flow/lib/macros.tcl
+source flow/lib/checks.tcl
+source flow/lib/figures.tcl
+source flow/mcr_top/setup.tcl
+source flow/mcr_top/corners.tcl
+
+set corners {ss ff}
+set ::clock_tree_built 1
+open_top_corners 3_cts $corners
+set_wire_rc -clock -layer M5
+
+# GLOBAL ROUTE
+# Signals on M2 to M7. Over the slices only M7 is free. The band is 20.5 um tall, and
+# the reference counts' logic and the buses along it need nearly every horizontal track there:
+# with the slice's reserves (M2 half, M3 0.3, others 0.15) 58,700 tracks overflowed, with M2 at
+# 0.1 and no other reserve 838, and with no reserve 26, on two columns of gcells. The router gets
+# every track, and the overflow left is reported here and judged before detailed routing.
+# Clocks take M5 to M7, as their estimate assumed. On M2 to M7 the routed tree came 150 ps later
+# than estimated at the band's registers, and hold missed by 52 ps at both corners.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M5-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.0
+global_route -allow_congestion -congestion_report_file $reports/groute_congestion.rpt -verbose
+
+# TIMING ON THE GLOBAL ROUTES
+estimate_parasitics -global_routing
+read_constraints $::env(FLOW_SDC)
+report_corner_paths groute_before $corners
+file delete $reports/groute_before.txt
+write_corner_figures $reports/groute_before.txt $corners
+
+# REPAIR
+set setup_margin 5
+set hold_margin  5
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/groute_congestion_final.rpt
+
+# REPORTS
+estimate_parasitics -global_routing
+report_corner_paths groute $corners
+write_figures $reports/groute_figures.txt
+write_corner_figures $reports/groute_figures.txt $corners
+foreach corner $corners {
+    report_clock_skew -corner $corner >> $reports/groute_figures.txt
+    report_clock_latency -corner $corner >> $reports/groute_figures.txt
+}
+report_slice_clock_balance $reports/groute_figures.txt $corners
+
+run_flow_checks {R0}
+save_stage 4_groute
