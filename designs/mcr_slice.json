@@ -57,7 +57,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 32,
+    "seconds": 36,
     "plusargs": [
       "+test=workload +latency=6",
       "+test=seam +latency=4",

@@ -185,20 +185,20 @@ crossing, ring and flow-control rules were reviewed again, with only the require
        cycle after the reset was forwarded, and was acknowledged with the write's read data.
      - The busy and done synchronizers have no reset, so the ``cfg_clk`` side sees the core's real state
        right after its own reset.
-     - Bench run resets covers a register-port reset in mid-read and a read in its first cycle after; the exact case with a group write during the initialization is not run.
+     - Bench run resets: a group write offered during the initialization, a register-port pulse at three timings, then a read of 0x0000 in its first cycle. The exact stale acknowledge could not be provoked, because the core always finishes the write first; a reset synchronizer on busy and done survives this test.
    * - DR-21
      - high
      - The core raised done for a read and ``core_rst_n`` fell 0.5 ns later. A ``cfg_clk`` edge had already
        sampled done, so the ``cfg_clk`` side captured read data that the reset had cleared.
      - The read-data hold register has no reset. The specification allows the acknowledge of an access
        finished before a core reset to rise during it.
-     - Not yet: no run sweeps a core reset across the acknowledge window.
+     - Bench run resets: a core reset swept from 0 to 20 cycles after a read of 0x0000; every acknowledge carries the identification.
    * - DR-22
      - medium
      - A copy-table commit repeated after a core reset used a staged lower word that the reset had cleared,
        so a good entry became DLID 0, SLID 0 with correct check bits.
      - The staged lower word has no reset and a commit does not clear it.
-     - Not yet: the reference model keeps the staged word across a reset, but no run repeats a commit across one.
+     - Bench run resets: a core reset at eight offsets around a copy-table commit, then both words read back.
    * - DR-23
      - medium
      - The top's own logic took its reset two edges before the slices, so ``axis_tvalid`` was still driven four
@@ -212,7 +212,7 @@ crossing, ring and flow-control rules were reviewed again, with only the require
        and D3's copies, and drop releases could delay a landed release, breaking the free-handle bound.
      - Landed releases go first on the release port. The specification lets each dropped copy cost one
        cycle; the gap bound holds for copies that pass.
-     - Bench run partition drops copies between passing ones; the gap bound with drops is not measured.
+     - Bench run partition: D1, three dropped copies, D3 in slices 1 and 6; the gap is 3 cycles against 4 allowed, and D1's handle returns within the bound.
    * - DR-25
      - medium
      - Beside the copy SRAMs, a point in the centre of a 5 um channel was 24.4 um from the nearest spare node

@@ -142,6 +142,10 @@ module mcr_tb;
   longint last_data_cycle [128];
   int     held_handles;
   longint max_free_wait;            // worst return after the bound, cycles
+  longint returns_seen;             // handles returned so far
+  longint return_cycle [128];
+  longint return_rank [128];        // returns_seen when the handle was returned
+  longint returns_at_data [128];    // returns_seen when the last beat of its copies landed
 
   // DESCRIPTOR SOURCE (INGRESS)
   typedef struct {
@@ -207,6 +211,7 @@ module mcr_tb;
   bit     core_init;
   longint reset_cycle;
   longint release_cycle;
+  realtime ready_time;              // desc_ready seen high after the last reset
   bit     core_quiet;               // in reset (after it takes effect) or initializing
   int     init_cycles_seen;
 
@@ -297,6 +302,9 @@ module mcr_tb;
       max_free_wait = cycle - deadline;
     busy[free_handle] = 0;
     held_handles--;
+    return_cycle[free_handle] = cycle;
+    return_rank[free_handle] = returns_seen;
+    returns_seen++;
     model.returned++;
   endfunction
 
@@ -371,6 +379,7 @@ module mcr_tb;
       if (r.last) begin
         remaining[r.handle]--;
         last_data_cycle[r.handle] = cycle;
+        returns_at_data[r.handle] = returns_seen;
       end
     end
 
@@ -578,6 +587,7 @@ module mcr_tb;
                            cycle - release_cycle));
           core_init = 0;
           core_quiet = 0;
+          ready_time = $realtime;
         end else begin
           if (cycle - release_cycle == 301)
             fail("desc_ready still low 300 cycles after reset release");
@@ -610,11 +620,18 @@ module mcr_tb;
 
   // REGISTER PORT MONITOR
   logic cfg_ack_before;
-  bit [2:0] quiet_history;
   int cfg_reset_age;
+  realtime core_fall_time;
+  realtime ack_seen_time;           // edge at which the last rise of cfg_ack was seen
 
+  always @(negedge core_rst_n)
+    core_fall_time = $realtime;
+
+  // An acknowledge in a core reset or the initialization answers an access that the core finished
+  // before the reset took effect (6 core cycles). Its done level crosses two synchronizer flops
+  // and the acknowledge flop, and the rise is seen one edge later, so it is seen no more than 4
+  // register-port cycles after that.
   always @(posedge cfg_clk) begin
-    quiet_history = {quiet_history[1:0], core_quiet};
     if (!cfg_rst_n) begin
       cfg_reset_age++;
       if (cfg_reset_age > 4 && cfg_ack !== 1'b0)
@@ -625,8 +642,12 @@ module mcr_tb;
           fail("cfg_ack rose with no request");
         if (cfg_ack === 1'b0 && cfg_ack_before === 1'b1 && cfg_req)
           fail("cfg_ack fell while cfg_req was high");
-        if (cfg_ack === 1'b1 && cfg_ack_before === 1'b0 && quiet_history == 3'b111 && core_quiet)
-          fail("cfg_ack rose while the core was in reset or initializing");
+        if (cfg_ack === 1'b1 && cfg_ack_before === 1'b0) begin
+          ack_seen_time = $realtime;
+          if ((!core_rst_n || core_in_reset || core_init) && $realtime - core_fall_time > 6 * core_period + 4 * 5.0)
+            fail($sformatf("cfg_ack rose in a core reset or the initialization, seen %0.1f ns after the reset, too late for an access finished before it",
+                           $realtime - core_fall_time));
+        end
       end
       cfg_reset_age = 0;
     end
@@ -897,6 +918,38 @@ module mcr_tb;
     reg_check(slice_address(4, 12'h400 + 900));
   endtask
 
+  // One-beat copies in slice s: D1 passes, D2 lists three copies that all fail the partition check,
+  // D3 passes. Each dropped copy may cost one idle cycle, and D1's handle must be returned within
+  // 9 cycles of its last beat's read data, plus one cycle for every other handle returned meanwhile.
+  task automatic drops_between_copies(int s);
+    int first_copy;
+    longint first_end;
+    int gap;
+    longint late;
+    write_group(s, 21, 40, 1);
+    write_group(s, 22, 40, 3);
+    wait_idle();
+    first_copy = int'(copies_seen[s]);
+    send(21, length_for_beats(1), 16'h8005, 100);
+    send(22, length_for_beats(1), 16'h0007, 101);
+    send(21, length_for_beats(1), 16'h8005, 102);
+    while (copies_seen[s] < first_copy + 1)
+      @(posedge core_clk);
+    first_end = last_copy_end[s];
+    while (copies_seen[s] < first_copy + 2)
+      @(posedge core_clk);
+    gap = int'(last_copy_end[s] - first_end - 1);
+    if (gap > 1 + 3)
+      fail($sformatf("slice %0d idle %0d cycles between two copies with three dropped copies between them", s, gap));
+    wait_idle();
+    late = return_cycle[100] - last_data_cycle[100] - 9 - (return_rank[100] - returns_at_data[100]);
+    $display("slice %0d: %0d idle cycles between copies with three drops between them, first handle returned %0d cycles after its last beat (%0d others meanwhile)",
+             s, gap, return_cycle[100] - last_data_cycle[100], return_rank[100] - returns_at_data[100]);
+    if (late > 0)
+      fail($sformatf("slice %0d handle 100 returned %0d cycles after its last beat, %0d beyond the bound",
+                     s, return_cycle[100] - last_data_cycle[100], late));
+  endtask
+
   task automatic test_partition();
     // slice s holds some keys; P_Keys sent probe full and limited membership
     bit [15:0] keys [] = '{16'hFFFF, 16'h7FFF, 16'h8002, 16'h0002, 16'h0000, 16'h8000, 16'h8005, 16'h0005,
@@ -928,6 +981,11 @@ module mcr_tb;
       reg_write(slice_address(s, 12'h080), 32'h10);
       reg_check(slice_address(s, 12'h080));
     end
+    drops_between_copies(1);
+    drops_between_copies(6);
+    for (int s = 1; s < 8; s += 5)
+      for (int a = 12'h090; a <= 12'h091; a++)
+        reg_check(slice_address(s, a));
     // every partition entry, written or not, and the SL-to-VL entries written
     for (int s = 0; s < 8; s++)
       for (int i = 0; i < PKEY_ENTRIES; i++)
@@ -1143,6 +1201,161 @@ module mcr_tb;
     end
   endfunction
 
+  // A group write offered during the initialization after a core reset, then a register-port reset
+  // of four cycles while it waits. Mode 0 puts the port reset inside the initialization, where no
+  // access is taken, and the write must never be performed. Mode 1 starts it once the
+  // initialization has ended, after the core has taken the write, and the write must take effect
+  // with its acknowledge lost. Mode 2 starts it lead cycles before the initialization is expected
+  // to end, so that the core takes the write as the port reset takes effect and still holds it when
+  // the port leaves reset; the write is then performed whole or not at all. In every mode a read
+  // of the identification in the first cycle after the port reset must answer that read.
+  task automatic group_write_across_port_reset(int mode, int group, bit [31:0] value, int lead = 0);
+    bit [31:0] data;
+    bit [31:0] id;
+    int status;
+    int id_status;
+    fork
+      core_reset(20);
+      begin
+        @(posedge core_rst_n);
+        repeat (60) @(posedge core_clk);
+        u_cfg.access(1, slice_address(2, 12'h400 + group), value, data, status);
+      end
+      begin
+        @(posedge core_rst_n);
+        repeat (2) @(posedge core_clk);
+        if (mode == 1)
+          wait_ready();
+        else if (mode == 2)
+          while (cycle < release_cycle + init_cycles_seen - lead)
+            @(posedge core_clk);
+        else
+          repeat (150) @(posedge core_clk);
+        @(posedge cfg_clk);
+        #0.2;
+        cfg_rst_n = 0;
+        repeat (4) @(posedge cfg_clk);
+        #0.2;
+        cfg_rst_n = 1;
+        u_cfg.access(0, 16'h0000, 0, id, id_status, 1);
+      end
+    join
+    if (id_status != 0 || id != 32'h4D435200)
+      fail($sformatf("identification read in the first cycle after a register-port reset (group write, mode %0d) gave %08h (status %0d)",
+                     mode, id, id_status));
+    if (status == 0 && mode == 0)
+      fail("group write acknowledged across a register-port reset in the initialization");
+    if (mode == 2) begin
+      reg_read(slice_address(2, 12'h400 + group), data);
+      $display("group write with a register-port reset %0d cycles before the initialization ends: %s",
+               lead, data == value ? "performed" : "not performed");
+      if (data == value)
+        model.write(slice_address(2, 12'h400 + group), value);
+      else if (data != 0)
+        fail($sformatf("group write cut by a register-port reset left %08h (performed in part)", data));
+    end else begin
+      if (mode == 1)
+        model.write(slice_address(2, 12'h400 + group), value);
+      reg_check(slice_address(2, 12'h400 + group));
+    end
+  endtask
+
+  // An identification read with a core reset asserted offset core cycles after its request. Every
+  // acknowledge must carry the identification, and the register monitor bounds one that comes in
+  // the reset. The next read checks that no stale acknowledge is left behind.
+  task automatic id_read_across_core_reset(int offset, inout int earlier, inout int in_reset, inout int later);
+    bit [31:0] data;
+    int status;
+    realtime fall_time;
+    fork
+      u_cfg.access(0, 16'h0000, 0, data, status);
+      begin
+        @(posedge cfg_req);
+        #(offset * core_period);
+        core_rst_n = 0;
+        fall_time = $realtime;
+        repeat (20) @(posedge core_clk);
+        #(core_period * 0.6);
+        core_rst_n = 1;
+      end
+    join
+    wait_ready();
+    if (status != 0 || data != 32'h4D435200)
+      fail($sformatf("identification read with a core reset %0d cycles after its request gave %08h (status %0d)",
+                     offset, data, status));
+    if (ack_seen_time < fall_time)
+      earlier++;
+    else if (ack_seen_time < ready_time)
+      in_reset++;
+    else
+      later++;
+    reg_check(slice_address(2, 12'h800));
+  endtask
+
+  // A copy entry committed with a core reset asserted offset core cycles from where the commit's
+  // acknowledge is expected. A commit repeated after the reset must use the staged lower word.
+  task automatic copy_commit_across_core_reset(int offset, realtime ack_latency, bit [31:0] lower, bit [24:0] upper);
+    bit [31:0] data;
+    int status;
+    reg_write(slice_address(4, 12'h800 + 2 * 37), lower);
+    fork
+      u_cfg.access(1, slice_address(4, 12'h801 + 2 * 37), 32'(upper), data, status);
+      begin
+        @(posedge cfg_req);
+        #(ack_latency + offset * core_period);
+        core_rst_n = 0;
+        repeat (20) @(posedge core_clk);
+        #(core_period * 0.6);
+        core_rst_n = 1;
+      end
+    join
+    if (status != 0)
+      fail($sformatf("copy commit with a core reset %0d cycles from its acknowledge not acknowledged (status %0d)",
+                     offset, status));
+    else
+      model.write(slice_address(4, 12'h801 + 2 * 37), 32'(upper));
+    wait_ready();
+    reg_check(slice_address(4, 12'h800 + 2 * 37));
+    reg_check(slice_address(4, 12'h801 + 2 * 37));
+  endtask
+
+  task automatic resets_across_accesses();
+    bit [31:0] data;
+    int status;
+    int earlier = 0;
+    int in_reset = 0;
+    int later = 0;
+    realtime start;
+    realtime ack_latency;
+    int commit_offsets [] = '{-22, -17, -16, -15, -14, -13, -6, 2};
+    int read_offsets [] = '{0, 2, 4, 6, 8, 9, 10, 11, 12, 14, 16, 18, 20};
+
+    group_write_across_port_reset(0, 322, 32'h0008_0B06);
+    group_write_across_port_reset(1, 321, 32'h0553_0A05);
+    group_write_across_port_reset(2, 323, 32'h0008_0C07, 16);
+    group_write_across_port_reset(2, 324, 32'h0008_0D08, 18);
+
+    foreach (read_offsets[i])
+      id_read_across_core_reset(read_offsets[i], earlier, in_reset, later);
+    $display("identification read across a core reset, offsets 0 to 20: acknowledged before it %0d, in it %0d, after it %0d",
+             earlier, in_reset, later);
+
+    // commit latency, request to acknowledge, without a reset
+    reg_write(slice_address(4, 12'h800 + 2 * 37), 32'h3700_0037);
+    fork
+      u_cfg.access(1, slice_address(4, 12'h801 + 2 * 37), 32'h0AB_CDEF, data, status);
+      begin
+        @(posedge cfg_req);
+        start = $realtime;
+        @(posedge cfg_ack);
+        ack_latency = $realtime - start;
+      end
+    join
+    model.write(slice_address(4, 12'h801 + 2 * 37), 32'h0AB_CDEF);
+    foreach (commit_offsets[i])
+      copy_commit_across_core_reset(commit_offsets[i], ack_latency, 32'hC0DE_0000 + 32'(i * 4097), 25'h1A5_0000 + 25'(i));
+  endtask
+
   task automatic test_resets();
     bit [31:0] data;
     int status;
@@ -1253,6 +1466,10 @@ module mcr_tb;
                      data, status));
     wait_idle();
     check_counters();
+
+    resets_across_accesses();
+    reg_check(16'h0004);
+    reg_check(16'h0005);
   endtask
 
   task automatic test_random();
@@ -1354,6 +1571,8 @@ module mcr_tb;
     cycle = 0;
     held_handles = 0;
     max_free_wait = 0;
+    returns_seen = 0;
+    ready_time = 0;
     desc_queue.delete();
     desc_presenting = 0;
     desc_current = '{default: 0};
@@ -1374,7 +1593,8 @@ module mcr_tb;
     reset_cycle = 0;
     release_cycle = 0;
     init_cycles_seen = 0;
-    quiet_history = '0;
+    core_fall_time = 0;
+    ack_seen_time = 0;
     cfg_reset_age = 0;
     cfg_ack_before = 0;
     for (int h = 0; h < 128; h++) begin
