@@ -15,10 +15,14 @@ Every check passed its own items. The verdict was still SIGNOFF FAIL, for three 
               fail final/test=resets: fails from seed1, seed2, seed3, ones: BENCH FAIL: 4 errors,
               first: cfg_ack rose while the core was in reset or initializing
 
-The synthesized netlist passes the same run, as does the RTL. The failures come from the acknowledge sweep
-that the resets run gained in commit 42956ce: with the routed slice, nine of the thirteen swept reads were
-acknowledged during the core reset, against five on the RTL, and four of those came later than the bench
-allows. The cause is not yet found; the item stands in the pending list.
+The synthesized netlist passed the same run. The cause was the bench, not the netlist: the testbench was
+being edited while this run built its gate-level benches, and the routed netlist's bench was compiled from a
+copy that already had the new acknowledge sweep of the resets run but still the old check, which flags an
+acknowledge during a core reset even for an access that the core finished before the reset took effect.
+The specification allows that acknowledge, and the committed bench (42956ce) checks it so. Rebuilt from the
+committed bench with the same command lines, the routed netlist passes the resets run from all four starts,
+and its per-cycle trace of the slice outputs and the core-side handshake equals the RTL's. The lesson is
+to leave the bench alone while a whole run is building.
 
 .. list-table:: Figures of run S3
    :header-rows: 1

@@ -24,3 +24,4 @@ T8,mcr_top,global route (SS+FF; route estimates),-300.9,-114162.4,-27.6,271,,422
 T9,mcr_top,routed and extracted (SS+FF; trial outline 955.8 x 201.42),13.2,0.0,-16.7,0,0,36866,4782.8,trial only: T7 with M8/M9 straps 1.0 um apart and no row on the slices' edge; clean route; outline not adopted
 T10,mcr_top,global route (SS+FF; route estimates),-492.2,-218114.8,-38.9,164,,37602,4860.7,flow as left: M4 tracks on the slices' grid; M8/M9 straps 1.0 um apart; no row on the slices' edge; band congestion as T6; SLVT 28.8%; detailed route not started
 S3,mcr_slice,whole sign-off run on R6,28.5,0.0,4.9,0,0,37985,7147.9,every check passes but gate-level simulation of the routed netlist in the resets run; IR 0.245%
+S4,mcr_slice,whole sign-off run on R6 with --record,28.5,0.0,4.9,0,0,37985,7147.9,SIGNOFF PASS
