@@ -41,16 +41,23 @@ set core [at_mean_arrival core_clk]
 # Shared buffer
 set buffer_in [get_ports {sb_credit sb_rd_valid sb_rd_data*}]
 set buffer_out [get_ports {sb_ready sb_req_valid sb_req_handle* sb_req_beat*}]
-set_input_delay {*}$core -max 480 $buffer_in
+set_input_delay {*}$core -max 485 $buffer_in
 set_input_delay {*}$core -min 0 $buffer_in
-set_output_delay {*}$core -max 480 $buffer_out
+set_output_delay {*}$core -max 485 $buffer_out
 set_output_delay {*}$core -min 0 $buffer_out
 
 # MAC stream
 set stream_in [get_ports axis_tready]
 set stream_out [get_ports {axis_tvalid axis_tdata* axis_tkeep* axis_tlast}]
 set_input_delay {*}$core -max 390 $stream_in
-set_input_delay {*}$core -min 0 $stream_in
+# axis_tready meets the top's pin with no cell between, and at the top the slice's registers can
+# be clocked after the top's mean arrival. The flow sets ::stream_hold_margin so that hold repair
+# leaves that much delay on the input; sign-off reads the budget of 0.
+set stream_hold_min 0
+if {[info exists ::stream_hold_margin]} {
+    set stream_hold_min [expr {-$::stream_hold_margin}]
+}
+set_input_delay {*}$core -min $stream_hold_min $stream_in
 set_output_delay {*}$core -max 390 $stream_out
 set_output_delay {*}$core -min 0 $stream_out
 

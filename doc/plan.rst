@@ -306,7 +306,7 @@ cells and a slice of about 108 x 156 um. The first synthesis of the full RTL (ru
 30,989 cells and about 5,520 um2 of standard cells, well above the planned 26,000 cells, so the outline is
 derived again from that run:
 
-.. list-table:: Outline from run P1
+.. list-table:: Outline from run P1, with the band of 30.78 um
    :header-rows: 1
 
    * - Item
@@ -318,11 +318,11 @@ derived again from that run:
    * - Slice core at 50% utilization
      - (6,350 + 2,905) / 0.5 = 18,510 um2, placed on an 18,708 um2 core
    * - Slice outline
-     - 114.642 x 168.48 um
+     - 118.098 x 163.62 um (2,187 sites by 606 rows), core 115.938 x 161.46 um
    * - Die
-     - 8 x 114.642 + 7 x 5.022 = 952.3 um of slices, 955.8 x 191.16 um at 5:1
+     - 8 x 118.098 + 7 x 5.022 = 979.9 um of slices, 982.8 x 196.56 um at 5:1
    * - Band
-     - 20.52 um between the north edge and the slices
+     - 30.78 um between the north edge and the slices
 
 Run P1 placed 32,551 cells in the slice (6,676 um2, 51.6% of the core with the SRAMs). The partition
 table moves the slice least of its parts: 16 entries in place of 32 saved 662 of 30,989 synthesized cells.
@@ -347,28 +347,36 @@ Inside the slice the SRAMs line the west and east edges, three a side with their
 from the landing buffer at the north edge to the skid buffer at the south edge. The top's channels and
 margins carry hard placement blockages.
 
-Band height, proposed revision
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Band height
+~~~~~~~~~~~
 
 The top's own logic places at about 26,000 cells and reaches 30,000 to 40,000 after its clock tree and
-repair. The 20.52 um band cannot carry its wiring: global routing overflowed in runs T4 to T6 and T8, and
-setup ended 250 to 415 ps short. The same netlist in a band of 30.78 um (trial run T7, with the die made
-taller) routed with no overflow and +14.5 ps of setup at SS. The band therefore needs about 31 um.
+repair. The first outline had a 20.52 um band (a slice of 114.642 x 168.48 um), which could not carry the
+band's wiring: global routing overflowed in runs T4 to T6 and T8, and setup ended 250 to 415 ps short. The
+same netlist in a band of 30.78 um (trial run T7, with the die made taller) routed with no overflow and
++14.5 ps of setup at SS. The band therefore needs about 31 um.
 
 A taller die at 5:1 would also be wider and leave margins of about 26 um beside the row of slices, where
-no cell may stand and the spare-flop reach fails. Instead the slice becomes wider and lower at the same
-area. With the slice die kept at about 19,315 um2, the die width 8w + 38.6 um must equal five times its
+no cell may stand and the spare-flop reach fails. Instead the slice is wider and lower at the same area.
+With the slice die kept at about 19,315 um2, the die width 8w + 38.6 um must equal five times its
 height h + 31 + 2.16 um:
 
 - 8w - 5 x 19,315 / w = 127.2, so w = 118.1 um and h = 163.5 um;
 - on the placement grid (0.054 um sites, 0.27 um rows) that is a slice of 118.098 x 163.62 um (2,187 sites by
-  606 rows) under the 30.78 um band of run T7, a die of 982.8 x 196.56 um;
-- each SRAM column (two group banks and a copy bank, 126 um of SRAM) still fits.
+  606 rows) under a 30.78 um band, a die of 982.8 x 196.56 um;
+- the slice pitch, 118.098 + 5.022 = 123.12 um, is a multiple of the 0.432 um step of sites, M3 and M5,
+  and the row of slices starts on that step too (x = 1.296 um), so every slice's pins meet the top's tracks
+  alike;
+- each SRAM column (two group banks and a copy bank, 126 um of SRAM) still fits. The banks stand on
+  multiples of 2.16 um, a whole number of rows and of M4 tracks, so that their 0.024 um pins lie on M4
+  tracks; the copy banks then start at y = 32.4 um;
+- the ring and scan pins on the west and east edges of the slice run from 2 um up to 1 um below the lowest
+  bank's keep-out, 30.32 um in this outline;
+- the chains that run through the eight slices leave slice 7 at its east edge, so their outputs
+  (``scan_out[15:0]``) take the east end of the band, and the shift budget of the slice's ``scan_out`` holds
+  without the lockup latch's early launch.
 
-The review of this revision (DR-27 to DR-32) asks that the slice pitch stay a multiple of 0.432 um, that the
-west and east pin windows be taken from the lowest SRAM's keep-out, and that the revised outline be routed
-and extracted at both corners before it is adopted, because T7 ran on the narrower die. This revision is not
-yet in the flow; the runs so far use the outline of run P1.
+The review of this revision is DR-27 to DR-32 in the design review.
 
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
@@ -402,8 +410,8 @@ Functional mode
      - Left in the slice (ps)
    * - ``sb_*``
      - Top pin above the slice, 410 ps outside
-     - 480 / 480
-     - 399
+     - 485 / 485
+     - 394
    * - ``axis_*``
      - Top pin below the slice, 320 ps outside
      - 390 / 390
@@ -429,8 +437,9 @@ Functional mode
      - 680 / 250
      - 199 / 629
 
-The ``sb_*`` and ``axis_*`` budgets are the top's budgets plus the two allowances (410 + 40 + 30 = 480,
-320 + 40 + 30 = 390). Both are registered at the slice edge, so the slice needs far less than it keeps.
+The ``sb_*`` and ``axis_*`` budgets are the top's budgets plus the two allowances (410 + 45 + 30 = 485,
+320 + 40 + 30 = 390); under the 30.78 um band the wire from a top pin to a slice pin above it is about
+32 um, which takes 5 ps more than the 40 ps allowance (DR-30). Both are registered at the slice edge, so the slice needs far less than it keeps.
 
 The band's registers get the larger share of the cycle on the other ports, because their wires are longer
 than the slice's. A broadcast register sits in the middle of its half of the strip and drives four slices,

@@ -53,8 +53,8 @@ reason = "the test-mode input is held by the tester and read by no cell, because
 [[timing.port]]
 name = ["sb_*"]
 modes = ["func"]
-input_ns = [0.0, 0.480]
-output_ns = [0.0, 0.480]
+input_ns = [0.0, 0.485]
+output_ns = [0.0, 0.485]
 
 [[timing.port]]
 name = ["axis_*"]

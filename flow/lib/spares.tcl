@@ -268,8 +268,9 @@ proc spare_make_unit {prefix masters clock_net} {
 }
 
 # region: {llx lly urx ury} in um; pitch: grid pitch; edge_pitch: pitch along macro edges;
-# share: spare area over all cell area, spares included
-proc place_spare_cells {region pitch edge_pitch share clock_port} {
+# share: spare area over all cell area, spares included; corners: extra points {x y} in um, each
+# of which gets an edge cluster
+proc place_spare_cells {region pitch edge_pitch share clock_port {corners {}}} {
     set block [ord::get_db_block]
     set clock_bterm [$block findBTerm $clock_port]
     if {$clock_bterm eq "NULL" || [$clock_bterm getNet] eq "NULL"} {
@@ -283,6 +284,14 @@ proc place_spare_cells {region pitch edge_pitch share clock_port} {
     set obstacles [spare_obstacles]
     set grid_nodes [spare_grid_nodes $region $pitch $obstacles $clearance]
     set edge_nodes [spare_edge_nodes $region $edge_pitch $obstacles $clearance]
+    foreach corner $corners {
+        lassign $corner x y
+        set node [spare_move_off $x $y $region $obstacles $clearance]
+        if {$node eq {}} {
+            error [format "spares: corner node at %.1f %.1f has no free edge" $x $y]
+        }
+        lappend edge_nodes $node
+    }
 
     # SIZING
     set cell_area [spare_level_cell_area]

@@ -29,14 +29,18 @@ set columns [list \
 
 set row_height  0.270
 set site_width  0.054
+# The SRAMs' pins are 0.024 um tall on M4, so each bank stands on a multiple of 2.16 um, which is
+# a whole number of rows (0.27 um) and of M4 tracks (0.048 um) and puts every pin on a track.
+set macro_y_step 2.160
 
 # The hold room starts behind the endcaps at the ends of the cut rows, which it must not cover.
 set endcap_room 0.216
+set lowest_keep_out $core_ury
 foreach {side banks} $columns {
     set top $core_ury
     foreach bank $banks {
         lassign [macro_size $bank] width height
-        set y [snap_down [expr {$top - $height}] $row_height]
+        set y [snap_down [expr {$top - $height}] $macro_y_step]
         if {$side eq "west"} {
             set x $core_llx
             set orientation MY
@@ -55,6 +59,7 @@ foreach {side banks} $columns {
         set keep_out [list [expr {max($core_llx, $x - $macro_halo)}] [expr {max($core_lly, $y - $macro_halo)}] \
             [expr {min($core_urx, $x + $width + $macro_halo)}] [expr {min($core_ury, $y + $height + $macro_halo)}]]
         create_blockage -region $keep_out
+        set lowest_keep_out [expr {min($lowest_keep_out, [lindex $keep_out 1])}]
         create_blockage -region $room -max_density $hold_room_density
         puts [format "macro %-40s %-16s %s %8.3f %8.3f" [$bank getName] [[$bank getMaster] getName] $orientation $x $y]
         set top [expr {$y - $sram_column_gap}]
@@ -69,7 +74,17 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 source flow/mcr_slice/pdn.tcl
 
 # PINS
-# The clock enters at the middle of the north edge, over the datapath; the rest go by group.
+# The clock enters at the middle of the north edge, over the datapath; the rest go by group. The
+# ring and scan pins on the west and east edges stay below the lowest SRAM's keep-out, so that
+# none faces an SRAM's obstruction.
+set side_pin_to [expr {$lowest_keep_out - $side_pin_clearance}]
+if {$side_pin_to - $side_pin_from < 20.0} {
+    error "the side pin window $side_pin_from-$side_pin_to um is too short"
+}
+foreach group $side_pin_groups {
+    lassign $group edge patterns
+    lappend pin_groups [list $edge $side_pin_from $side_pin_to $patterns]
+}
 place_pin -pin_name $clock_port -layer [lindex $vertical_pin_layers end] \
     -location [list [expr {$die_width / 2}] $die_height] -force_to_die_boundary
 constrain_pin_groups $pin_groups [list $clock_port]

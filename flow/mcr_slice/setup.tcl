@@ -1,10 +1,11 @@
 # OUTLINE
 # Placed cells (synthesized area x 1.15) and the six SRAMs over a core of 50% utilization. The
 # first synthesis gave 5,620 um2 of cells, so the core holds 6,460 + 2,905 um2 at 50%, or about
-# 18,730 um2. The width follows from the top's 5:1 die with a band of about 20 um. The figures are
-# whole sites (0.054 um) and rows (0.27 um).
-set die_width            114.642
-set die_height           168.480
+# 18,730 um2. The width follows from the top's 5:1 die with a band of about 31 um, which the top's
+# own wiring needs (the plan, "Band height, proposed revision"). The figures are whole sites
+# (0.054 um, 2,187 of them) and rows (0.27 um, 606 of them).
+set die_width            118.098
+set die_height           163.620
 set core_margin          1.080
 set target_utilization   0.50
 set placed_growth        1.15
@@ -26,7 +27,9 @@ set hold_room_density    50
 # Rows of {edge from to patterns}, in um along the edge from its west or south end. The datapath
 # span lies between the SRAM columns with their hold room. Broadcast inputs enter over the west
 # group banks and the counts and releases leave over the east ones. The configuration ring and
-# the scan chains cross the slice from west to east below the SRAM columns.
+# the scan chains cross the slice from west to east below the SRAM columns: their windows on the
+# west and east edges run from side_pin_from up to the lowest SRAM's keep-out, less
+# side_pin_clearance, which the floorplan takes from the placed SRAMs.
 set datapath_margin      21.0
 set datapath_from        $datapath_margin
 set datapath_to          [expr {$die_width - $datapath_margin}]
@@ -34,9 +37,12 @@ set pin_groups [list \
     [list top     $datapath_from $datapath_to {sb_*}] \
     [list top     2.0 [expr {$datapath_from - 1}] {rst_n slice_id* bcast_valid bcast_slot bcast_group* bcast_handle* bcast_length* bcast_pkey*}] \
     [list top     [expr {$datapath_to + 1}] [expr {$die_width - 2}] {bcast_stall cnt_* rel_*}] \
-    [list bottom  $datapath_from $datapath_to {axis_*}] \
-    [list left    2.0 36.0 {ring_in_* scan_in* scan_en scan_mode}] \
-    [list right   2.0 36.0 {ring_out_* scan_out*}]]
+    [list bottom  $datapath_from $datapath_to {axis_*}]]
+set side_pin_groups [list \
+    [list left    {ring_in_* scan_in* scan_en scan_mode}] \
+    [list right   {ring_out_* scan_out*}]]
+set side_pin_from        2.0
+set side_pin_clearance   1.0
 set clock_port           core_clk
 set vertical_pin_layers   {M3 M5}
 set horizontal_pin_layers {M4}
@@ -52,3 +58,7 @@ set tap_distance         25
 
 # PLACEMENT
 set place_density        0.60
+
+# TIMING
+# Hold margin on axis_tready, in ps, against a later slice clock at the top (see the constraints)
+set ::stream_hold_margin 20

@@ -48,7 +48,10 @@ if {[llength $slices] != $slice_count} {
 lassign [macro_size [lindex $slices 0]] slice_width slice_height
 set site_width 0.054
 set row_width [expr {$slice_count * $slice_width + ($slice_count - 1) * $slice_channel}]
-set row_llx [expr {$core_llx + [snap_down [expr {($core_urx - $core_llx - $row_width) / 2}] $site_width]}]
+set row_llx [snap_down [expr {$core_llx + ($core_urx - $core_llx - $row_width) / 2}] $slice_grid]
+if {$row_llx < $core_llx} {
+    error "the row of slices starts at $row_llx um, west of the core"
+}
 set slice_top [expr {$core_lly + $slice_height}]
 
 set x $row_llx
@@ -91,6 +94,7 @@ set window_to   [expr {$middle + $middle_window / 2}]
 set groups [list [list top $window_from $window_to $middle_ports]]
 set band_from [expr {$slice_top + 0.5}]
 set band_to   [expr {$core_ury - 0.5}]
+lappend groups [list right $band_from $band_to $east_ports]
 lappend groups [list left $band_from $band_to $west_ports]
 
 set per_slice [dict create]

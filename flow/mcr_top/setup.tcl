@@ -1,22 +1,27 @@
 # OUTLINE
 # Eight slices side by side along the south edge, west to east, with channels of 5.022 um (93
-# sites), and a band between the slices and the north edge for the top's own logic. The die is
-# 5:1 and made of whole rows and sites.
+# sites), and a band of 30.78 um (114 rows) between the slices and the north edge for the top's
+# own logic. The slice pitch, 123.12 um, is a multiple of the 0.432 um step of sites, M3 and M5,
+# and so is the west edge of the row of slices. The die is 5:1 and made of whole rows and sites.
 set slice_master         mcr_slice
 set slice_count          8
 set slice_channel        5.022
-set die_width            955.800
-set die_height           191.160
+set slice_grid           0.432
+set die_width            982.800
+set die_height           196.560
 set core_margin          1.080
 
 # PINS
 # The shared-buffer pins of each slice lie above it on the north edge, its stream pins below it
 # on the south edge. Descriptors, free handles, clock and reset take the middle of the north
-# edge, and the register port and test ports the west end of the band.
+# edge, and the register port and test ports the west end of the band, but for the outputs of the
+# chains that run through the eight slices, which leave slice 7 at its east edge and take the
+# east end of the band.
 set per_slice_ports      {sb_* axis_*}
 set middle_window        30.0
 set middle_ports         {desc_* free_* core_clk core_rst_n}
 set west_ports           {cfg_* scan_*}
+set east_ports           [lmap chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {format {scan_out[%d]} $chain}]
 set vertical_pin_layers   {M5 M7}
 set horizontal_pin_layers {M4 M6}
 
