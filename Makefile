@@ -6,7 +6,7 @@ export THREADS
 
 .PHONY: all FORCE
 
-all: place-slice
+all: views
 
 # KIT
 # ASAP7 at the slow corner (SS, 0.63 V, 100 C), LVT as the main threshold voltage and SLVT where
@@ -202,7 +202,7 @@ pictures: $(mcr_slice_DIR)/2_place.odb $(mcr_top_DIR)/2_place.odb
 	FLOW_DEF=$(mcr_slice_DIR)/2_place.def FLOW_BLOCK_LEFS= FLOW_IMAGES=runs FLOW_IMAGE_NAME=mcr_slice_place \
 	FLOW_IMAGE_WIDTH=800 $(VIEW) flow/lib/image.tcl > $(BUILD)/pictures.log 2>&1
 	FLOW_DEF=$(mcr_top_DIR)/2_place.def FLOW_BLOCK_LEFS="$(mcr_top_BLOCK_LEFS)" FLOW_IMAGES=runs \
-	FLOW_IMAGE_NAME=mcr_top_place FLOW_IMAGE_WIDTH=1600 FLOW_IMAGE_AREA="388 120 568 191.16" \
+	FLOW_IMAGE_NAME=mcr_top_place FLOW_IMAGE_WIDTH=1600 FLOW_IMAGE_AREA="401 120 581 196.56" \
 	$(VIEW) flow/lib/image.tcl >> $(BUILD)/pictures.log 2>&1
 	for picture in runs/mcr_slice_place*.png runs/mcr_top_place*.png; do convert $$picture -colors 32 PNG8:$$picture; done
 
@@ -264,6 +264,8 @@ CELL_MODELS    := $(CHECKS)/cells/asap7_cells.v
 KIT_MODELS      = $(wildcard $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(KIT_DIR)/verilog/stdcell/empty.v
 SRAM_MODELS    := $(foreach sram,$(SRAMS),$(KIT_DIR)/verilog/$(sram).v)
 EQUIV_BUDGET_S ?= 1200
+# The checks read the placed netlist while the flow is worked on, and the routed one at sign-off.
+NETLIST_STAGE  ?= 2_place
 
 $(CELL_MODELS): scripts/cell_models.py
 	@mkdir -p $(@D)
@@ -279,8 +281,8 @@ mcr_slice_CHAIN_BLOCKS  :=
 mcr_top_CHECK_NAME      := top
 mcr_top_CHAINS          := 19
 mcr_top_CLOCKS          := core_clk cfg_clk
-mcr_top_SIM_BLOCKS       = $(mcr_slice_DIR)/2_place.v
-mcr_top_SIM_DEPS         = $(mcr_slice_DIR)/2_place.odb
+mcr_top_SIM_BLOCKS       = $(mcr_slice_DIR)/$(NETLIST_STAGE).v
+mcr_top_SIM_DEPS         = $(mcr_slice_DIR)/$(NETLIST_STAGE).odb
 mcr_top_SIM_DEFINES     := +define+LEVEL_TOP
 mcr_top_CHAIN_BLOCKS     = --block mcr_slice=$(CHECKS)/scan/mcr_slice/chains.json
 
@@ -299,13 +301,13 @@ define netlist_checks
 .PHONY: equiv-$($(1)_CHECK_NAME) scan-sim-$($(1)_CHECK_NAME) xcheck-$($(1)_CHECK_NAME)
 .PHONY: test-equiv-$($(1)_CHECK_NAME) test-scan-sim-$($(1)_CHECK_NAME) test-xcheck-$($(1)_CHECK_NAME)
 
-equiv-$($(1)_CHECK_NAME): $$($(1)_DIR)/2_place.odb
-	@$$(call equiv_run,$(1),$$($(1)_DIR)/2_place.v,$(CHECKS)/equiv/$(1),$(EQUIV_BUDGET_S))
+equiv-$($(1)_CHECK_NAME): $$($(1)_DIR)/$(NETLIST_STAGE).odb
+	@$$(call equiv_run,$(1),$$($(1)_DIR)/$(NETLIST_STAGE).v,$(CHECKS)/equiv/$(1),$(EQUIV_BUDGET_S))
 
 # The driver of one output becomes the other kind of gate, which the proof must refuse.
-test-equiv-$($(1)_CHECK_NAME): $$($(1)_DIR)/2_place.odb
+test-equiv-$($(1)_CHECK_NAME): $$($(1)_DIR)/$(NETLIST_STAGE).odb
 	@mkdir -p $(CHECKS)/equiv
-	@python3 scripts/netlist_edit.py $$($(1)_DIR)/2_place.v $(CHECKS)/equiv/$(1)_bad.v \
+	@python3 scripts/netlist_edit.py $$($(1)_DIR)/$(NETLIST_STAGE).v $(CHECKS)/equiv/$(1)_bad.v \
 	    --case tests/cases/$(1)_equiv_changed_gate.edit
 	@if $$(call equiv_run,$(1),$(CHECKS)/equiv/$(1)_bad.v,$(CHECKS)/equiv/$(1)_bad,600); then \
 	    echo "FAIL: the changed netlist of $(1) was proved equal to the RTL"; exit 1; \
@@ -313,14 +315,14 @@ test-equiv-$($(1)_CHECK_NAME): $$($(1)_DIR)/2_place.odb
 	@grep -q '^1$$$$' $(CHECKS)/equiv/$(1)_bad/result || { echo "FAIL: the changed netlist gave no difference"; exit 1; }
 	@echo "ok: tests/cases/$(1)_equiv_changed_gate.edit refused"
 
-$(CHECKS)/scan/$(1)/expect.svh: $$($(1)_DIR)/2_place.odb scripts/scan_chains.py $(if $(filter mcr_top,$(1)),$(CHECKS)/scan/mcr_slice/expect.svh)
+$(CHECKS)/scan/$(1)/expect.svh: $$($(1)_DIR)/$(NETLIST_STAGE).odb scripts/scan_chains.py $(if $(filter mcr_top,$(1)),$(CHECKS)/scan/mcr_slice/expect.svh)
 	@mkdir -p $$(@D)
-	@python3 scripts/scan_chains.py $$($(1)_DIR)/2_place.v $$@ --chains $($(1)_CHAINS) --json $$(@D)/chains.json \
+	@python3 scripts/scan_chains.py $$($(1)_DIR)/$(NETLIST_STAGE).v $$@ --chains $($(1)_CHAINS) --json $$(@D)/chains.json \
 	    $$($(1)_CHAIN_BLOCKS) > $$(@D)/chains.log || { cat $$(@D)/chains.log; rm -f $$@; exit 1; }
 	@tail -1 $$(@D)/chains.log
 
 scan-sim-$($(1)_CHECK_NAME): $(CHECKS)/scan/$(1)/expect.svh $(CELL_MODELS)
-	@$$(call gate_sim,$(1),$$($(1)_DIR)/2_place.v,scan_shift_tb,$(CHECKS)/scan/$(1)) \
+	@$$(call gate_sim,$(1),$$($(1)_DIR)/$(NETLIST_STAGE).v,scan_shift_tb,$(CHECKS)/scan/$(1)) \
 	    || { grep -E 'FAIL|ERROR|error' $(CHECKS)/scan/$(1)/sim.log | head -20; exit 1; }
 	@grep -q 'scan shift: PASS' $(CHECKS)/scan/$(1)/sim.log || { echo "FAIL: the scan shift of $(1) did not finish"; exit 1; }
 	@grep '^scan shift' $(CHECKS)/scan/$(1)/sim.log
@@ -329,7 +331,7 @@ scan-sim-$($(1)_CHECK_NAME): $(CHECKS)/scan/$(1)/expect.svh $(CELL_MODELS)
 test-scan-sim-$($(1)_CHECK_NAME): $(CHECKS)/scan/$(1)/expect.svh $(CELL_MODELS)
 	@mkdir -p $(CHECKS)/scan/$(1)_bad
 	@cp $(CHECKS)/scan/$(1)/expect.svh $(CHECKS)/scan/$(1)_bad/
-	@python3 scripts/netlist_edit.py $$($(1)_DIR)/2_place.v $(CHECKS)/scan/$(1)_bad/netlist.v \
+	@python3 scripts/netlist_edit.py $$($(1)_DIR)/$(NETLIST_STAGE).v $(CHECKS)/scan/$(1)_bad/netlist.v \
 	    --case tests/cases/$(1)_scan_broken_chain.edit
 	@if $$(call gate_sim,$(1),$(CHECKS)/scan/$(1)_bad/netlist.v,scan_shift_tb,$(CHECKS)/scan/$(1)_bad); then \
 	    echo "FAIL: the broken chain of $(1) passed the scan shift"; exit 1; \
@@ -337,15 +339,15 @@ test-scan-sim-$($(1)_CHECK_NAME): $(CHECKS)/scan/$(1)/expect.svh $(CELL_MODELS)
 	@grep 'scan chain .*: FAIL' $(CHECKS)/scan/$(1)_bad/sim.log || { echo "FAIL: the run failed without a chain finding"; exit 1; }
 	@echo "ok: tests/cases/$(1)_scan_broken_chain.edit refused"
 
-xcheck-$($(1)_CHECK_NAME): $$($(1)_DIR)/2_place.odb $$($(1)_SIM_DEPS) $(CELL_MODELS)
+xcheck-$($(1)_CHECK_NAME): $$($(1)_DIR)/$(NETLIST_STAGE).odb $$($(1)_SIM_DEPS) $(CELL_MODELS)
 	@mkdir -p $(CHECKS)/xcheck/$(1)
-	@$$(call gate_sim,$(1),$$($(1)_DIR)/2_place.v,xcheck_tb,$(CHECKS)/xcheck/$(1)) \
+	@$$(call gate_sim,$(1),$$($(1)_DIR)/$(NETLIST_STAGE).v,xcheck_tb,$(CHECKS)/xcheck/$(1)) \
 	    || { grep -E 'ERROR|error' $(CHECKS)/xcheck/$(1)/sim.log | head -20; exit 1; }
 	@grep 'x check: PASS' $(CHECKS)/xcheck/$(1)/sim.log || { echo "FAIL: the reset run of $(1) did not finish"; exit 1; }
 
-test-xcheck-$($(1)_CHECK_NAME): $$($(1)_DIR)/2_place.odb $$($(1)_SIM_DEPS) $(CELL_MODELS)
+test-xcheck-$($(1)_CHECK_NAME): $$($(1)_DIR)/$(NETLIST_STAGE).odb $$($(1)_SIM_DEPS) $(CELL_MODELS)
 	@mkdir -p $(CHECKS)/xcheck/$(1)_bad
-	@python3 scripts/netlist_edit.py $$($(1)_DIR)/2_place.v $(CHECKS)/xcheck/$(1)_bad/netlist.v \
+	@python3 scripts/netlist_edit.py $$($(1)_DIR)/$(NETLIST_STAGE).v $(CHECKS)/xcheck/$(1)_bad/netlist.v \
 	    --case tests/cases/$(1)_xcheck_unreset_flop.edit
 	@if $$(call gate_sim,$(1),$(CHECKS)/xcheck/$(1)_bad/netlist.v,xcheck_tb,$(CHECKS)/xcheck/$(1)_bad); then \
 	    echo "FAIL: the flop without reset passed the reset run of $(1)"; exit 1; \
@@ -356,9 +358,44 @@ endef
 
 $(foreach level,mcr_slice mcr_top,$(eval $(call netlist_checks,$(level))))
 
-.PHONY: check-netlists test-check-netlists
+.PHONY: check-netlists check-netlist-sims test-check-netlists
 check-netlists:      equiv-slice scan-sim-slice xcheck-slice equiv-top scan-sim-top xcheck-top
+check-netlist-sims:  scan-sim-slice xcheck-slice scan-sim-top xcheck-top
 test-check-netlists: test-equiv-slice test-scan-sim-slice test-xcheck-slice test-equiv-top test-scan-sim-top test-xcheck-top
 include flow/mcr_top/stages.mk
 include ci.mk
 include scripts/layout_checks.mk
+
+# SIGN-OFF
+# Each level is built to GDS and its views, and run whole through the sign-off command, the slice
+# first, since the top's levels check reads the slice's run. The project's own checks follow on the
+# routed layouts and on both runs' outputs. A level whose run fails still lets the rest run, so
+# that every miss is seen; the target fails at the end if anything did.
+SIGNOFF_OUT  := build/signoff
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff signoff-slice signoff-top own-checks views
+
+views: gds-slice views-slice gds-top views-top
+
+signoff-slice: gds-slice views-slice
+	signoff run signoff/mcr_slice.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mcr_slice
+
+signoff-top: gds-top views-top
+	signoff run signoff/mcr_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mcr_top
+
+own-checks: route-slice route-top
+	@status=0; \
+	for check in check-spares check-targets check-ir-split flat-timing check-netlist-sims check-bump-sources; do \
+	    echo "== $$check"; \
+	    $(MAKE) --no-print-directory $$check SPARES_SLICE_DEF=$(mcr_slice_DIR)/final.def \
+	        SPARES_TOP_DEF=$(mcr_top_DIR)/final.def TARGETS_REPORT=final_figures.txt NETLIST_STAGE=final || status=1; \
+	done; \
+	exit $$status
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-slice || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

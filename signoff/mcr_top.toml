@@ -1,4 +1,4 @@
-include = "signoff/mcr_top.limits.toml"
+include = ["signoff/mcr_top.limits.toml", "signoff/mcr_top.bumps.toml"]
 design = "design.json"
 
 # Folder of the slice's views; an early run can point it at a view of the placed slice.

@@ -7,7 +7,8 @@ source flow/lib/stage.tcl
 # budgets count from its mean arrival; they are read again once the wires are, to find it. The
 # abstract LEF goes with the slow corner's session.
 set corner $::env(FLOW_VIEW_CORNER)
-foreach lib $::env(KIT_LIBS_[string toupper $corner]) {
+set block_libs FLOW_BLOCK_LIBS_[string toupper $corner]
+foreach lib [concat $::env(KIT_LIBS_[string toupper $corner]) [expr {[info exists ::env($block_libs)] ? $::env($block_libs) : {}}]] {
     read_liberty $lib
 }
 read_db $build/final.odb

@@ -8,4 +8,4 @@ mcr_top_STAGE_FILES       = flow/mcr_top/setup.tcl flow/mcr_top/floorplan.tcl fl
 
 # Scan insertion hooks: flop swap after the floorplan, stitching by location after placement
 mcr_top_POST_FLOORPLAN_TCL    = flow/mcr_top/scan_swap.tcl
-mcr_top_POST_GLOBAL_PLACE_TCL = flow/mcr_top/scan_stitch.tcl
+mcr_top_POST_GLOBAL_PLACE_TCL = flow/mcr_top/scan_stitch.tcl flow/mcr_top/spares.tcl

@@ -51,7 +51,7 @@ $(mcr_top_DIR)/final.gds: $(mcr_top_DIR)/keys/gds.key $(mcr_top_DIR)/final.odb
 
 runs/mcr_top_route.png: $(mcr_top_DIR)/final.odb flow/lib/image.tcl
 	FLOW_DEF=$(mcr_top_DIR)/final.def FLOW_BLOCK_LEFS="$(mcr_top_BLOCK_LEFS)" FLOW_IMAGES=runs \
-	FLOW_IMAGE_NAME=mcr_top_route FLOW_IMAGE_WIDTH=1600 FLOW_IMAGE_AREA="388 120 568 191.16" \
+	FLOW_IMAGE_NAME=mcr_top_route FLOW_IMAGE_WIDTH=1600 FLOW_IMAGE_AREA="401 120 581 196.56" \
 	$(VIEW) flow/lib/image.tcl > $(mcr_top_DIR)/pictures_route.log 2>&1 \
 	    || { tail -20 $(mcr_top_DIR)/pictures_route.log; exit 1; }
 	for picture in runs/mcr_top_route*.png; do convert $$picture -colors 32 PNG8:$$picture; done
@@ -61,3 +61,22 @@ cts-top:    $(mcr_top_DIR)/3_cts.odb
 groute-top: $(mcr_top_DIR)/4_groute.odb
 route-top:  $(mcr_top_DIR)/final.odb
 gds-top:    $(mcr_top_DIR)/final.gds runs/mcr_top_route.png
+
+# TOP HAND-OFF VIEWS
+# As the slice's: an abstract LEF and a timing view a corner, each corner in a session of its own,
+# with the slice's view of the same corner.
+mcr_top_VIEW_LIB_TT := $(mcr_slice_DIR)/views/mcr_slice_tt.lib
+mcr_top_VIEWS := $(mcr_top_DIR)/views/mcr_top.lef $(foreach corner,$(VIEW_CORNERS),$(mcr_top_DIR)/views/mcr_top_$(corner).lib)
+
+$(mcr_top_DIR)/keys/views.key: FORCE $(mcr_top_DIR)/keys/route.key
+	$(call update_key,$(mcr_top_DIR)/keys/route.key flow/lib/views.tcl $(KIT_LIBS_TT) $(mcr_top_VIEW_LIB_TT),$(VIEW_CORNERS))
+
+$(mcr_top_VIEWS) &: $(mcr_top_DIR)/keys/views.key $(mcr_top_DIR)/final.odb
+	@mkdir -p $(mcr_top_DIR)/views
+	@for corner in $(VIEW_CORNERS); do \
+	    echo "timing view of mcr_top at $$corner"; \
+	    FLOW_VIEW_CORNER=$$corner FLOW_BLOCK_LIBS_TT=$(mcr_top_VIEW_LIB_TT) $(call top_run,$(STAGE_THREADS),views_$$corner,flow/lib/views.tcl); \
+	done
+
+.PHONY: views-top
+views-top: $(mcr_top_VIEWS)
