@@ -365,6 +365,7 @@ test-check-netlists: test-equiv-slice test-scan-sim-slice test-xcheck-slice test
 include flow/mcr_top/stages.mk
 include ci.mk
 include scripts/layout_checks.mk
+include scripts/flat_timing.mk
 
 # SIGN-OFF
 # Each level is built to GDS and its views, and run whole through the sign-off command, the slice
