@@ -25,3 +25,6 @@ T9,mcr_top,routed and extracted (SS+FF; trial outline 955.8 x 201.42),13.2,0.0,-
 T10,mcr_top,global route (SS+FF; route estimates),-492.2,-218114.8,-38.9,164,,37602,4860.7,flow as left: M4 tracks on the slices' grid; M8/M9 straps 1.0 um apart; no row on the slices' edge; band congestion as T6; SLVT 28.8%; detailed route not started
 S3,mcr_slice,whole sign-off run on R6,28.5,0.0,4.9,0,0,37985,7147.9,every check passes but gate-level simulation of the routed netlist in the resets run; IR 0.245%
 S4,mcr_slice,whole sign-off run on R6 with --record,28.5,0.0,4.9,0,0,37985,7147.9,SIGNOFF PASS
+U1,mcr_slice,routed and extracted (SS+FF),39.1,0.0,8.2,0,0,38231,7167.6,outline 118.098 x 163.62 um; SRAMs on 2.16 um steps; side pins below the lowest SRAM keep-out; 20 ps flow hold margin on axis_tready
+U1,mcr_top,routed and extracted (SS+FF),26.2,0.0,0.7,0,0,38336,4914.5,die 982.8 x 196.56 um and band 30.78 um with spares; sign-off timing (preview) found 4747 ports without buffers and 58 slew misses; superseded
+S5,mcr_slice,whole sign-off run on U1 with --record,37.4,0.0,7.0,0,0,38231,7167.6,SIGNOFF PASS
