@@ -239,7 +239,7 @@ density of 1.66 W/mm2 over a slice.
 Review of the band-height revision
 ----------------------------------
 
-The proposed 31 um band with a wider, lower slice (see the plan, "Band height, proposed revision") was
+The 31 um band with a wider, lower slice (see the plan, "Band height") was
 reviewed with the requirements, the plan and the kit's views.
 
 .. list-table::
@@ -255,36 +255,91 @@ reviewed with the requirements, the plan and the kit's views.
      - medium
      - 118.1 x 163.5 um is 2,187.04 sites by 605.56 rows, and a slice pitch of 123.122 um is not a multiple of
        the 0.432 um step of sites, M3 and M5, so slice 7's pins would sit 0.014 um off the top's tracks.
-     - A slice of 118.098 x 163.62 um (2,187 sites, 606 rows) and the 30.78 um band of T7.
-     - not yet: the revision is not in the flow
+     - A slice of 118.098 x 163.62 um (2,187 sites, 606 rows) and the 30.78 um band of T7; the row of
+       slices starts at x = 4.752 um, also on the 0.432 um step.
+     - The top's floorplan stops on a slice pitch or row start off the step; the routed top (run U1) has
+       no marker
    * - DR-28
      - low
      - In the lower slice the copy banks' keep-out starts at 32.94 um, inside the 2 to 36 um window of the ring
        and scan pins, so about 6 of the 69 west-edge pins face the bank's M4 obstruction.
      - Take the window's top from the lowest bank's keep-out by query.
-     - not yet
+     - The slice's floorplan takes the window from the placed SRAMs (2 to 30.32 um in run U1)
    * - DR-29
      - low
      - Slice 7's ``scan_out`` reaches the west-edge test pins over about 1,110 um: 4,000 + 777 + 30 = 4,807 ps
        against the 4,700 ps shift budget; only the lockup latch's early launch covers it.
-     - Put ``scan_out[15:0]`` at the east end, or budget 4,850 ps.
-     - not yet
+     - Put ``scan_out[15:0]`` at the east end of the band.
+     - The top's floorplan pin groups; the top's shift timing in its sign-off run
    * - DR-30
      - low
      - The ``sb_*`` allowance of 40 ps assumed 25 um of wire from top pin to slice pin; the taller band makes it
        32.1 um, about 5 ps more.
      - 45 ps, a slice budget of 485 ps in and out.
-     - not yet
+     - The slice's constraints and sign-off configuration
    * - DR-31
      - medium
      - The slice's spare grid starts 2.81 and 2.16 um inside the die, so its south-west corner is 23.3 um and
        a channel's south end 23.9 um from a node, which leaves about 1 um for the cluster.
      - Spare nodes at the slice's south corners, or the outer grid rows within 10 um of the core edge.
-     - Spare check on the placed top, which samples corners and channel ends; not yet run with the top's spares.
+     - Spare check on the routed top of run U1, which samples corners and channel ends: the worst point of
+       the die is 22.6 um from a spare flop
    * - DR-32
      - medium
      - Trial T7 ran on a die 27 um narrower, so each half-band path grows by about 10 ps against 0 ps of slack
        after repair, and T7 also ended at -10.1 ps of hold at FF with 107 supply markers on M8 and M9.
      - Route and extract the revised outline at both corners before adopting it.
-     - not yet
+     - Run U1: the top routed with no marker at +26.2 ps of setup at SS and +0.7 ps of hold at FF in the
+       flow's timer; the whole sign-off run of the top judges it
 
+
+Review of the port strip
+------------------------
+
+The first whole sign-off run of the top's timing found its ports without buffers, because 8,841 of them
+meet only a slice pin, and the stream ports have no row below the slices. The plan then put the slices on
+a strip of four rows (and one empty row) for those buffers, with a die of 989.55 x 197.91 um. That change
+was reviewed with the requirements, the plan and the placed top of the first strip layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-33
+     - high
+     - The top's spares stood in the band only, so the strip's rows, which hold about 4,600 port buffers,
+       were up to 172 um from a top spare flop (the spare check's worst point at 988.0, 2.0 um).
+     - A small spare cluster every 30 um along the middle of the strip.
+     - The spare check on the placed and routed top
+   * - DR-34
+     - medium
+     - With 5.022 um channels the margins beside the row of slices grew to 4.75 and 4.90 um, and the point
+       (989.55, 62.5) of the east edge lay 25.06 um from the nearest spare flop, inside slice 7. The check's
+       1 um sampling read 24.99 um there.
+     - Channels of 5.454 um (101 sites, the next slice pitch on the 0.432 um step), so the margins are
+       1.94 and 2.48 um.
+     - The spare check on the placed and routed top
+   * - DR-35
+     - medium
+     - Global placement put 189 of the band's cells into the strip, among them three ring-return registers
+       at y = 1.89 um, drawn to the slices' side pins.
+     - The strip is blocked during global placement; the spare step lifts the blockage before the port
+       buffers, the tree and repair.
+     - The top's placement picture and placed cells in the strip
+   * - DR-36
+     - low
+     - The plan's strip fill used 76 um of stream pins a slice; the slice's stream pins span 65.1 um, so
+       579 buffers of 0.27 um fill 2.4 of the four rows under them.
+     - The figure in the plan is corrected; the density under the pins is read from the routed top.
+     - The routed top's detailed route and placement check
+   * - DR-37
+     - low
+     - The committed bump feed points were those of the earlier die, so the top's IR analysis would be fed
+       at the old points and check-bump-sources would fail.
+     - The points are generated again with each change of the top's floorplan.
+     - check-bump-sources

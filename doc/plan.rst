@@ -316,13 +316,15 @@ derived again from that run:
    * - SRAM area per slice
      - 4 x 8.93 x 42 + 2 x 16.72 x 42 = 2,905 um2
    * - Slice core at 50% utilization
-     - (6,350 + 2,905) / 0.5 = 18,510 um2, placed on an 18,708 um2 core
+     - (6,350 + 2,905) / 0.5 = 18,510 um2, placed on an 18,719 um2 core
    * - Slice outline
      - 118.098 x 163.62 um (2,187 sites by 606 rows), core 115.938 x 161.46 um
    * - Die
-     - 8 x 118.098 + 7 x 5.022 = 979.9 um of slices, 982.8 x 196.56 um at 5:1
+     - 8 x 118.098 + 7 x 5.454 = 983.0 um of slices, 989.55 x 197.91 um at 5:1
    * - Band
      - 30.78 um between the north edge and the slices
+   * - Port strip
+     - four rows (1.08 um) below the slices, and one empty row between them and the slices
 
 Run P1 placed 32,551 cells in the slice (6,676 um2, 51.6% of the core with the SRAMs). The partition
 table moves the slice least of its parts: 16 entries in place of 32 saved 662 of 30,989 synthesized cells.
@@ -363,20 +365,31 @@ height h + 31 + 2.16 um:
 
 - 8w - 5 x 19,315 / w = 127.2, so w = 118.1 um and h = 163.5 um;
 - on the placement grid (0.054 um sites, 0.27 um rows) that is a slice of 118.098 x 163.62 um (2,187 sites by
-  606 rows) under a 30.78 um band, a die of 982.8 x 196.56 um;
-- the slice pitch, 118.098 + 5.022 = 123.12 um, is a multiple of the 0.432 um step of sites, M3 and M5,
-  and the row of slices starts on that step too (x = 1.296 um), so every slice's pins meet the top's tracks
+  606 rows) under a 30.78 um band, a die of 982.8 x 196.56 um before the port strip below;
+- the slice pitch, 118.098 + 5.454 = 123.552 um, is a multiple of the 0.432 um step of sites, M3 and M5,
+  and the row of slices starts on that step too (x = 3.024 um), so every slice's pins meet the top's tracks
   alike;
 - each SRAM column (two group banks and a copy bank, 126 um of SRAM) still fits. The banks stand on
   multiples of 2.16 um, a whole number of rows and of M4 tracks, so that their 0.024 um pins lie on M4
   tracks; the copy banks then start at y = 32.4 um;
 - the ring and scan pins on the west and east edges of the slice run from 2 um up to 1 um below the lowest
   bank's keep-out, 30.32 um in this outline;
+- every port of the top that meets a slice pin gets a buffer of its own (sign-off wants a buffer or pad at
+  each port that switches). The shared-buffer ports' buffers stand in the band under their pins. The
+  stream ports (579 a slice) have no row below the slices, so the slices stand on a strip of four rows
+  for their buffers, plus one empty row, since a rail on the slices' edge would overlap their obstruction.
+  That adds 1.35 um to the die's height, and 5:1 then gives 989.55 x 197.91 um. The channels grow to
+  5.454 um (101 sites), the next pitch on the 0.432 um step, so that the margins beside the row of
+  slices stay about 2 um and every point of the die's edge within 24 um of a spare flop (DR-34). A
+  0.27 um BUFx2 a port fills 2.4 of the strip's four rows under each slice's 65 um of stream pins, and
+  the strip also takes hold buffers and a spare cluster every 30 um (DR-33). The strip is blocked during
+  global placement, which would otherwise pull the band's registers for the slices' side pins into it
+  (DR-35);
 - the chains that run through the eight slices leave slice 7 at its east edge, so their outputs
   (``scan_out[15:0]``) take the east end of the band, and the shift budget of the slice's ``scan_out`` holds
   without the lockup latch's early launch.
 
-The review of this revision is DR-27 to DR-32 in the design review.
+The review of this revision is DR-27 to DR-32 in the design review, and of the port strip DR-33 to DR-37.
 
 Slice port budgets
 ~~~~~~~~~~~~~~~~~~
@@ -506,7 +519,7 @@ Power
   IR analysis feeds the grid at the bumps only.
 - The static drop limit of 3% per rail is split as 0.5% inside the slice (its M6 pins to its cells) and 2.5%
   from the bumps to the slice pins and band cells, because the drops of the two levels add. The SRAMs alone
-  draw about 1.8 W/mm2 over a slice, at the estimated 4 mW per 256x34 and 6 mW per 256x64, so the top's
+  draw about 1.45 W/mm2 over a slice (28 mW on 19,323 um2), at the estimated 4 mW per 256x34 and 6 mW per 256x64, so the top's
   share is the larger one.
 
 Layers and threshold voltages

@@ -1,5 +1,7 @@
 include = ["signoff/mcr_top.limits.toml", "signoff/mcr_top.bumps.toml"]
 design = "design.json"
+# The top holds eight slices, about 350,000 cells flat, so every tool gets three times its time.
+patience = 3
 
 # Folder of the slice's views; an early run can point it at a view of the placed slice.
 [vars]

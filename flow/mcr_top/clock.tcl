@@ -6,6 +6,7 @@ source flow/lib/figures.tcl
 source flow/lib/clock.tcl
 source flow/lib/scan_order.tcl
 source flow/lib/port_buffers.tcl
+source flow/mcr_top/port_buffers.tcl
 source flow/mcr_top/setup.tcl
 source flow/mcr_top/corners.tcl
 
@@ -14,8 +15,10 @@ open_top_corners 2_place $corners
 
 # PORT BUFFERS
 # The clocks and the test enables, which hold their value in each mode, keep their nets. The
-# shared-buffer and stream ports meet only the slices' pins.
+# shared-buffer and stream ports, which meet only the slices' pins, get a small buffer each, in
+# the band above the slice or in the port strip below it.
 buffer_logic_ports BUFx4f_ASAP7_75t_L {core_clk cfg_clk scan_en scan_mode}
+buffer_block_ports BUFx2_ASAP7_75t_L 0.5
 
 # CLOCK TREE
 # The trunk runs along the band from the middle of the north edge. Each slice's clock pin is a
@@ -25,54 +28,19 @@ buffer_logic_ports BUFx4f_ASAP7_75t_L {core_clk cfg_clk scan_en scan_mode}
 set_wire_rc -clock -layer M5
 set clock_buffer   BUFx12f_ASAP7_75t_L
 set clock_max_skew 30
-set slice_clock_buffer BUFx4f_ASAP7_75t_L
-set slice_clock_step   8.0
 clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] -no_inverters \
     -max_skew $clock_max_skew
 
 # SLICE CLOCK PINS
-# The stream ports meet a slice pin with no cell between, so their hold at FF is set by the
-# slice's clock alone: a later clock helps the outputs and hurts axis_tready. Each slice's clock
+# The stream ports meet a slice pin through one buffer, so their hold at FF is set mostly by the
+# slice's clock: a later clock helps the outputs and hurts axis_tready. Each slice's clock
 # pin is moved to the middle of that window, by buffers beside the pin where the outputs have
 # the smaller slack. Port budgets count from the tree's mean arrival once the tree stands.
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
-foreach inst [block_insts_of $slice_master] {
-    set name [$inst getName]
-    set index [string range $name [string length u_slice_] end]
-    set input [find_timing_paths -from [get_ports "axis_tready\[$index\]"] -path_delay min -corner ff]
-    set output [find_timing_paths -through [get_pins $name/axis_t*] -to [all_outputs] -path_delay min -corner ff]
-    set input_slack [expr {1e12 * [$input slack]}]
-    set output_slack [expr {1e12 * [$output slack]}]
-    set count [expr {max(0, int(round(($input_slack - $output_slack) / 2.0 / $slice_clock_step)))}]
-    lassign [iterm_center [$inst findITerm core_clk]] x y
-    for {set buffer 0} {$buffer < $count} {incr buffer} {
-        insert_buffer -buffer_cell $slice_clock_buffer -load_pins [get_pins $name/core_clk] \
-            -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 1.0 + $buffer}]] \
-            -buffer_name clkbuf_${name}_$buffer -net_name clknet_${name}_$buffer
-    }
-    puts [format "clock: %s hold at FF %.1f ps at axis_tready, %.1f ps at the stream outputs, %d buffers added" \
-        $name $input_slack $output_slack $count]
-}
+center_slice_clocks $slice_master $slice_clock_buffer $slice_clock_step cts
 estimate_parasitics -placement
-
-# The stream ports meet a slice pin and nothing else, and there is no row for a cell below the
-# slices, so their wires stay single. The shared-buffer wires cross the band, where hold
-# buffers can stand on their way.
-set port_nets 0
-foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] != 1 || ![string match axis_* [$bterm getName]]} {
-        continue
-    }
-    set load [[lindex [$net getITerms] 0] getInst]
-    if {[[$load getMaster] getName] eq $slice_master} {
-        set_dont_touch [get_nets [$net getName]]
-        incr port_nets
-    }
-}
-puts "ports: $port_nets stream nets between a top pin and a slice pin kept as they are"
 
 # SCAN ORDER
 # Chains 16 to 18 hold the top's own flops; chains 0 to 15 pass through the slices and keep
@@ -111,9 +79,13 @@ read_constraints $::env(FLOW_SDC)
 # TIMING REPAIR
 # Setup at SS and hold at SS and FF, with the slices timed through their views. The setup margin
 # covers what routing adds; the hold margin is the one the slice uses.
+set slew_margin  30
+set cap_margin   20
 set setup_margin 10
 set hold_margin  5
-repair_design
+# Extraction reads the band's long nets slower than the estimates: the first routed top missed the
+# 320 ps slew limit by up to 260 ps on the ring's return from slice 7, so repair keeps a margin.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 detailed_placement

@@ -16,7 +16,7 @@ initialize_floorplan -site asap7sc7p5t \
 make_kit_tracks
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
-# The slices stand at y = core_margin, half an M4 pitch off the top's M4 tracks, and their ring and
+# The slices stand on the port strip, off the top's M4 tracks, and their ring and
 # scan pins lie on their own M4 tracks at the west and east edges. The top's M4 tracks are laid
 # again to continue the slices' tracks; on the kit's tracks the router found no access to those
 # 1,071 pins (DRT-0073).
@@ -27,13 +27,16 @@ set x_offset [ord::dbu_to_microns [lindex [$grid getGridPatternX 0] 0]]
 set x_pitch  [ord::dbu_to_microns [lindex [$grid getGridPatternX 0] 2]]
 set y_pitch  [ord::dbu_to_microns [lindex [$grid getGridPatternY 0] 2]]
 set y_offset [ord::dbu_to_microns [lindex [$grid getGridPatternY 0] 0]]
-set slice_y_offset [expr {fmod($core_lly + $y_offset, $y_pitch)}]
+set row_height 0.27
+set slice_lly [expr {$core_lly + $port_strip_rows * $row_height}]
+set slice_y_offset [expr {fmod($slice_lly + $y_offset, $y_pitch)}]
 odb::dbTrackGrid_destroy $grid
 make_tracks M4 -x_offset $x_offset -x_pitch $x_pitch -y_offset $slice_y_offset -y_pitch $y_pitch
 
 # SLICES
 # u_slice_0 at the west end. The row of slices is centred in the core, and the channels and the
-# margins beside the row carry hard placement blockages, so the band alone holds the top's cells.
+# margins beside the row carry hard placement blockages, so the band and the port strip alone hold
+# the top's cells.
 set slices {}
 foreach inst [block_insts_of $slice_master] {
     if {![regexp {^u_slice_(\d+)$} [$inst getName] -> index]} {
@@ -52,12 +55,12 @@ set row_llx [snap_down [expr {$core_llx + ($core_urx - $core_llx - $row_width) /
 if {$row_llx < $core_llx} {
     error "the row of slices starts at $row_llx um, west of the core"
 }
-set slice_top [expr {$core_lly + $slice_height}]
+set slice_top [expr {$slice_lly + $slice_height}]
 
 set x $row_llx
 set spans {}
 foreach slice $slices {
-    place_macro_fixed $slice $x $core_lly R0
+    place_macro_fixed $slice $x $slice_lly R0
     lappend spans [list $x [expr {$x + $slice_width}]]
     set x [expr {$x + $slice_width + $slice_channel}]
 }
@@ -65,22 +68,28 @@ set previous $core_llx
 foreach span $spans {
     lassign $span llx urx
     if {$llx > $previous} {
-        create_blockage -region [list $previous $core_lly $llx $slice_top]
+        create_blockage -region [list $previous $slice_lly $llx $slice_top]
     }
     set previous $urx
 }
 if {$core_urx > $previous} {
-    create_blockage -region [list $previous $core_lly $core_urx $slice_top]
+    create_blockage -region [list $previous $slice_lly $core_urx $slice_top]
 }
+
+# PORT STRIP
+# The strip holds the stream ports' buffers, which come in with the clock tree, and spare cells.
+# Global placement would also pull the band's registers for the slices' side pins into it, so it
+# is blocked until the spares are placed.
+create_blockage -region [list $core_llx $core_lly $core_urx [expr {$slice_lly - $empty_rows * $row_height}]]
 
 # TAPS
 # A halo as wide as a channel takes the rows out of the channels and margins, so no tap or
 # endcap stands under their blockages.
-set row_height 0.27
-# One row is also left out above the slices: the ground rail of a row that starts on their edge
-# overlaps their obstruction on M1 and M2.
+# Two rows are also left out above and below the slices: the rail of a row that starts on their
+# edge overlaps their obstruction on M1 and M2, and the next row's supply stubs on M5 would stand
+# within 0.13 um of their pins.
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-    -halo_width_x $slice_channel -halo_width_y $row_height
+    -halo_width_x $slice_channel -halo_width_y [expr {$empty_rows * $row_height}]
 
 # POWER
 source flow/mcr_top/pdn.tcl

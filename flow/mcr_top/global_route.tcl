@@ -3,8 +3,10 @@ source flow/lib/corners.tcl
 source flow/lib/macros.tcl
 source flow/lib/checks.tcl
 source flow/lib/figures.tcl
+source flow/lib/clock.tcl
 source flow/mcr_top/setup.tcl
 source flow/mcr_top/corners.tcl
+source flow/mcr_top/port_buffers.tcl
 
 set corners {ss ff}
 set ::clock_tree_built 1
@@ -31,12 +33,23 @@ file delete $reports/groute_before.txt
 write_corner_figures $reports/groute_before.txt $corners
 
 # REPAIR
+set slew_margin  30
+set cap_margin   20
 set setup_margin 5
 set hold_margin  5
 global_route -start_incremental
-repair_design
+# Repair must time the global routes, as the reports above do.
+estimate_parasitics -global_routing
+# Extraction reads the band's long nets slower than the estimates: the first routed top missed the
+# 320 ps slew limit by up to 260 ps on the ring's return from slice 7, so repair keeps a margin.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
+# Global routes read the stream ports' hold at FF up to 40 ps worse than the last extracted layout
+# did, so their nets wait for the repair on extracted wires.
+set stream_nets [get_nets [stream_port_nets]]
+set_dont_touch $stream_nets
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+unset_dont_touch $stream_nets
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/groute_congestion_final.rpt
 

@@ -1,14 +1,20 @@
 # OUTLINE
-# Eight slices side by side along the south edge, west to east, with channels of 5.022 um (93
-# sites), and a band of 30.78 um (114 rows) between the slices and the north edge for the top's
-# own logic. The slice pitch, 123.12 um, is a multiple of the 0.432 um step of sites, M3 and M5,
-# and so is the west edge of the row of slices. The die is 5:1 and made of whole rows and sites.
+# Eight slices side by side along the south edge, west to east, with channels of 5.454 um (101
+# sites), a band of 30.78 um (114 rows) between the slices and the north edge for the top's own
+# logic, and a strip of four rows below the slices for the buffers of the stream ports. Two rows
+# next to the slices stay empty on both sides: a rail on the slices' edge would overlap their
+# obstruction, and the supply stubs of the next row would crowd their pins. The slice pitch,
+# 123.552 um, is a multiple of the 0.432 um step of sites, M3 and M5, and so is the west edge of
+# the row of slices. The channels take what 5:1 leaves beside the row, so that the margins stay
+# within a spare flop's reach of the die's edge. The die is 5:1 and made of whole rows and sites.
 set slice_master         mcr_slice
 set slice_count          8
-set slice_channel        5.022
+set slice_channel        5.454
 set slice_grid           0.432
-set die_width            982.800
-set die_height           196.560
+set port_strip_rows      6
+set empty_rows           2
+set die_width            990.900
+set die_height           198.180
 set core_margin          1.080
 
 # PINS
@@ -24,6 +30,12 @@ set west_ports           {cfg_* scan_*}
 set east_ports           [lmap chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {format {scan_out[%d]} $chain}]
 set vertical_pin_layers   {M5 M7}
 set horizontal_pin_layers {M4 M6}
+
+# SLICE CLOCK PINS
+# Buffer and its delay in ps at FF, by which a slice's clock pin is moved within its stream ports'
+# hold window
+set slice_clock_buffer   BUFx4f_ASAP7_75t_L
+set slice_clock_step     8.0
 
 # LAYERS
 set min_routing_layer    M2

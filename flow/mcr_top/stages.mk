@@ -4,7 +4,7 @@
 # slice's view of each corner. The router takes 8 threads, the other stages 4.
 mcr_top_VIEW_LIB_SS := $(mcr_slice_DIR)/views/mcr_slice_ss.lib
 mcr_top_VIEW_LIB_FF := $(mcr_slice_DIR)/views/mcr_slice_ff.lib
-TOP_STAGE_LIB       := $(CORNER_LIB) flow/mcr_top/corners.tcl flow/mcr_top/setup.tcl
+TOP_STAGE_LIB       := $(CORNER_LIB) flow/mcr_top/corners.tcl flow/mcr_top/setup.tcl flow/mcr_top/port_buffers.tcl
 top_run              = $(mcr_top_ENV) FLOW_BLOCK_LIBS_SS=$(mcr_top_VIEW_LIB_SS) FLOW_BLOCK_LIBS_FF=$(mcr_top_VIEW_LIB_FF) \
                        $(PLACE_ROUTE) -threads $(1) -log $(mcr_top_DIR)/$(2).log $(3) > /dev/null \
                        || { tail -20 $(mcr_top_DIR)/$(2).log; exit 1; }
