@@ -205,7 +205,8 @@ is made for it, its counter counts it, and it releases its share of the handle. 
 once, either when dropped or when its last beat has been received from the shared buffer.
 
 In revision B0 a copy whose entry has bit 36 set is also dropped when ``k[15]`` is 0, and counted with the
-partition drops.
+partition drops. Bit 36 is taken after SEC-DED correction. Such a drop also sets status bit 4 and is counted
+once at ``0x091``. A copy entry with an uncorrectable error is counted as a copy-table drop whatever its bit 36.
 
 Shared-buffer read interface (per slice)
 ----------------------------------------
@@ -416,7 +417,9 @@ address in ``cfg_addr[11:0]``.
      - W1C
      - Status. Bit 0: group-table corrected error. Bit 1: group-table uncorrectable error. Bit 2: copy-table
        corrected error. Bit 3: copy-table uncorrectable error. Bit 4: a copy was dropped by the partition
-       check. Bit 5: reserved for revision B0, reads 0 in A0.
+       check. Bit 5 (revision B0; reads 0 in A0): a descriptor's group lookup read a valid entry with a copy
+       count of 0. Only descriptors that pass the busy-handle and length checks look groups up, and register
+       reads do not set it. An entry with an uncorrectable error reads as invalid and leaves it clear.
    * - ``0x081``
      - RW
      - Diagnostic. ``[6:0]`` check bits, ``[8]`` store them with the next group-table write, ``[9]`` store
