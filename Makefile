@@ -202,7 +202,7 @@ pictures: $(mcr_slice_DIR)/2_place.odb $(mcr_top_DIR)/2_place.odb
 	FLOW_DEF=$(mcr_slice_DIR)/2_place.def FLOW_BLOCK_LEFS= FLOW_IMAGES=runs FLOW_IMAGE_NAME=mcr_slice_place \
 	FLOW_IMAGE_WIDTH=800 $(VIEW) flow/lib/image.tcl > $(BUILD)/pictures.log 2>&1
 	FLOW_DEF=$(mcr_top_DIR)/2_place.def FLOW_BLOCK_LEFS="$(mcr_top_BLOCK_LEFS)" FLOW_IMAGES=runs \
-	FLOW_IMAGE_NAME=mcr_top_place FLOW_IMAGE_WIDTH=1600 FLOW_IMAGE_AREA="401 120 581 196.56" \
+	FLOW_IMAGE_NAME=mcr_top_place FLOW_IMAGE_WIDTH=1600 FLOW_IMAGE_AREA="401 120 581 198.18" \
 	$(VIEW) flow/lib/image.tcl >> $(BUILD)/pictures.log 2>&1
 	for picture in runs/mcr_slice_place*.png runs/mcr_top_place*.png; do convert $$picture -colors 32 PNG8:$$picture; done
 
@@ -366,6 +366,7 @@ include flow/mcr_top/stages.mk
 include ci.mk
 include scripts/layout_checks.mk
 include scripts/flat_timing.mk
+include eco/eco.mk
 
 # SIGN-OFF
 # Each level is built to GDS and its views, and run whole through the sign-off command, the slice
@@ -385,7 +386,7 @@ signoff-slice: gds-slice views-slice
 signoff-top: gds-top views-top
 	signoff run signoff/mcr_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mcr_top
 
-own-checks: route-slice route-top
+own-checks: route-slice eco-top
 	@status=0; \
 	for check in check-spares check-targets check-ir-split flat-timing check-netlist-sims check-bump-sources; do \
 	    echo "== $$check"; \

@@ -1,6 +1,7 @@
 # CONTINUOUS INTEGRATION
 # Every landing runs the sign-off command's function checks at the top, the slice through global
-# placement with its floorplan and equivalence checks, and the early sign-off run of each level.
+# placement with its floorplan and equivalence checks, the early sign-off run of each level, and
+# the checks of the IR split and of the bump feed points against the top's floorplan.
 # The function checks and the flow run side by side. The top's synthesis is timed through the
 # routed slice's views, so its early run takes the slice's back end first (a few minutes).
 SIGNOFF_CI := build/signoff-ci
@@ -23,3 +24,4 @@ ci-early:
 	signoff run signoff/mcr_slice.toml --early $(mcr_slice_DIR)/2_place.def --out $(SIGNOFF_CI)/mcr_slice-early
 	$(MAKE) synth-top
 	signoff run signoff/mcr_top.toml --early $(mcr_top_NETLIST) --out $(SIGNOFF_CI)/mcr_top-early
+	$(MAKE) test-check-ir-split check-bump-sources test-check-bump-sources

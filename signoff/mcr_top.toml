@@ -6,11 +6,13 @@ patience = 3
 # Folder of the slice's views; an early run can point it at a view of the placed slice.
 [vars]
 slice_views = "build/flow/mcr_slice/views"
+# Folder of the top's layout; a trial layout can be judged from a folder of its own.
+top_layout = "build/flow/mcr_top"
 
 [files]
-synth = "build/flow/mcr_top/synth/mcr_top.v"
-def = "build/flow/mcr_top/final.def"
-gds = "build/flow/mcr_top/final.gds"
+synth = "$top_layout/synth/mcr_top.v"
+def = "$top_layout/final.def"
+gds = "$top_layout/final.gds"
 
 # MODES
 [[mode]]
@@ -43,6 +45,11 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by script after synthesis, and the RTL ties the top's own chain outputs low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_scan_out*"]
+reason = "one lockup latch ends each of the top's own scan chains (16 to 18); it is transparent while the chain's clock is low, so the next stage takes the bit half a cycle later whatever the skew"
 
 # CROSSINGS
 [[crossing]]

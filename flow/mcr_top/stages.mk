@@ -26,9 +26,18 @@ $(mcr_top_DIR)/4_groute.odb: $(mcr_top_DIR)/keys/groute.key $(mcr_top_DIR)/3_cts
 $(mcr_top_DIR)/keys/route.key: FORCE $(mcr_top_DIR)/keys/groute.key
 	$(call update_key,$(mcr_top_DIR)/keys/groute.key flow/mcr_top/route.tcl $(TOP_STAGE_LIB),$(ROUTE_THREADS))
 
-$(mcr_top_DIR)/final.odb: $(mcr_top_DIR)/keys/route.key $(mcr_top_DIR)/4_groute.odb
+$(mcr_top_DIR)/5_route.odb: $(mcr_top_DIR)/keys/route.key $(mcr_top_DIR)/4_groute.odb
 	@echo "detailed route of mcr_top"
 	@$(call top_run,$(ROUTE_THREADS),5_route,flow/mcr_top/route.tcl)
+
+# The ECO stage repairs slew and capacitance on the extracted wires, routes the changed nets, and
+# adds the fill.
+$(mcr_top_DIR)/keys/eco.key: FORCE $(mcr_top_DIR)/keys/route.key
+	$(call update_key,$(mcr_top_DIR)/keys/route.key flow/mcr_top/eco.tcl $(TOP_STAGE_LIB),$(ROUTE_THREADS))
+
+$(mcr_top_DIR)/final.odb: $(mcr_top_DIR)/keys/eco.key $(mcr_top_DIR)/5_route.odb
+	@echo "ECO on the extracted wires of mcr_top"
+	@$(call top_run,$(ROUTE_THREADS),6_eco,flow/mcr_top/eco.tcl)
 
 # TOP GDS
 # The kit's cells and the routed slice's own GDS are merged into the routed DEF, the slice as a
@@ -36,8 +45,8 @@ $(mcr_top_DIR)/final.odb: $(mcr_top_DIR)/keys/route.key $(mcr_top_DIR)/4_groute.
 # obstructions are read with the DEF.
 mcr_top_SLICE_GDS := $(mcr_slice_DIR)/final.gds
 
-$(mcr_top_DIR)/keys/gds.key: FORCE $(mcr_top_DIR)/keys/route.key $(mcr_top_SLICE_GDS)
-	$(call update_key,$(mcr_top_DIR)/keys/route.key $(KIT_GDS) $(mcr_top_SLICE_GDS) $(mcr_top_BLOCK_LEFS) $(KIT_DIR)/KLayout/asap7.lyt,$(GDS_EMPTY_CELLS))
+$(mcr_top_DIR)/keys/gds.key: FORCE $(mcr_top_DIR)/keys/eco.key $(mcr_top_SLICE_GDS)
+	$(call update_key,$(mcr_top_DIR)/keys/eco.key $(KIT_GDS) $(mcr_top_SLICE_GDS) $(mcr_top_BLOCK_LEFS) $(KIT_DIR)/KLayout/asap7.lyt,$(GDS_EMPTY_CELLS))
 
 $(mcr_top_DIR)/final.gds: $(mcr_top_DIR)/keys/gds.key $(mcr_top_DIR)/final.odb
 	@echo "GDS of mcr_top"
@@ -51,15 +60,16 @@ $(mcr_top_DIR)/final.gds: $(mcr_top_DIR)/keys/gds.key $(mcr_top_DIR)/final.odb
 
 runs/mcr_top_route.png: $(mcr_top_DIR)/final.odb flow/lib/image.tcl
 	FLOW_DEF=$(mcr_top_DIR)/final.def FLOW_BLOCK_LEFS="$(mcr_top_BLOCK_LEFS)" FLOW_IMAGES=runs \
-	FLOW_IMAGE_NAME=mcr_top_route FLOW_IMAGE_WIDTH=1600 FLOW_IMAGE_AREA="401 120 581 196.56" \
+	FLOW_IMAGE_NAME=mcr_top_route FLOW_IMAGE_WIDTH=1600 FLOW_IMAGE_AREA="401 120 581 198.18" \
 	$(VIEW) flow/lib/image.tcl > $(mcr_top_DIR)/pictures_route.log 2>&1 \
 	    || { tail -20 $(mcr_top_DIR)/pictures_route.log; exit 1; }
 	for picture in runs/mcr_top_route*.png; do convert $$picture -colors 32 PNG8:$$picture; done
 
-.PHONY: cts-top groute-top route-top gds-top
+.PHONY: cts-top groute-top route-top eco-top gds-top
 cts-top:    $(mcr_top_DIR)/3_cts.odb
 groute-top: $(mcr_top_DIR)/4_groute.odb
-route-top:  $(mcr_top_DIR)/final.odb
+route-top:  $(mcr_top_DIR)/5_route.odb
+eco-top:    $(mcr_top_DIR)/final.odb
 gds-top:    $(mcr_top_DIR)/final.gds runs/mcr_top_route.png
 
 # TOP HAND-OFF VIEWS
@@ -68,8 +78,8 @@ gds-top:    $(mcr_top_DIR)/final.gds runs/mcr_top_route.png
 mcr_top_VIEW_LIB_TT := $(mcr_slice_DIR)/views/mcr_slice_tt.lib
 mcr_top_VIEWS := $(mcr_top_DIR)/views/mcr_top.lef $(foreach corner,$(VIEW_CORNERS),$(mcr_top_DIR)/views/mcr_top_$(corner).lib)
 
-$(mcr_top_DIR)/keys/views.key: FORCE $(mcr_top_DIR)/keys/route.key
-	$(call update_key,$(mcr_top_DIR)/keys/route.key flow/lib/views.tcl $(KIT_LIBS_TT) $(mcr_top_VIEW_LIB_TT),$(VIEW_CORNERS))
+$(mcr_top_DIR)/keys/views.key: FORCE $(mcr_top_DIR)/keys/eco.key
+	$(call update_key,$(mcr_top_DIR)/keys/eco.key flow/lib/views.tcl $(KIT_LIBS_TT) $(mcr_top_VIEW_LIB_TT),$(VIEW_CORNERS))
 
 $(mcr_top_VIEWS) &: $(mcr_top_DIR)/keys/views.key $(mcr_top_DIR)/final.odb
 	@mkdir -p $(mcr_top_DIR)/views
