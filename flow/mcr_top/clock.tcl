@@ -31,14 +31,16 @@ set clock_max_skew 30
 clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] -no_inverters \
     -max_skew $clock_max_skew
 
-# The tree builder balances each slice's clock pin against the top's registers through the
-# insertion delay of the slice's timing view. Its pins are left as it hangs them: buffers that
-# moved a slice's clock within its stream ports' hold window (run U2) made the slices' registers
-# up to 56 ps later than the top's, which flat timing read as skew and as hold misses on the
-# shared-buffer inputs. The stream ports' hold is left to repair, in the port strip.
+# SLICE CLOCK PINS
+# The stream ports meet a slice pin through one buffer, so their hold at FF is set mostly by the
+# slice's clock: a later clock helps the outputs and hurts axis_tready. Each slice's clock
+# pin is moved to the middle of that window, by buffers beside the pin where the outputs have
+# the smaller slack. Port budgets count from the tree's mean arrival once the tree stands.
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
+center_slice_clocks $slice_master $slice_clock_buffer $slice_clock_step cts
+estimate_parasitics -placement
 
 # SCAN ORDER
 # Chains 16 to 18 hold the top's own flops; chains 0 to 15 pass through the slices and keep

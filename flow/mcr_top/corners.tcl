@@ -30,3 +30,27 @@ proc report_slice_clock_balance {file corners} {
     }
     close $stream
 }
+
+
+# Moves each slice's clock pin towards the middle of its stream ports' hold window at FF, by
+# buffers beside the pin where the outputs have the smaller slack. A later clock helps the outputs
+# and hurts axis_tready. stage: a tag for the buffers' names
+proc center_slice_clocks {master buffer step stage} {
+    foreach inst [block_insts_of $master] {
+        set name [$inst getName]
+        set index [string range $name [string length u_slice_] end]
+        set input [find_timing_paths -from [get_ports "axis_tready\[$index\]"] -path_delay min -corner ff]
+        set output [find_timing_paths -through [get_pins $name/axis_t*] -to [all_outputs] -path_delay min -corner ff]
+        set input_slack [expr {1e12 * [$input slack]}]
+        set output_slack [expr {1e12 * [$output slack]}]
+        set count [expr {max(0, int(round(($input_slack - $output_slack) / 2.0 / $step)))}]
+        lassign [iterm_center [$inst findITerm core_clk]] x y
+        for {set added 0} {$added < $count} {incr added} {
+            insert_buffer -buffer_cell $buffer -load_pins [get_pins $name/core_clk] \
+                -location [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 1.0 + $added}]] \
+                -buffer_name clkbuf_${name}_${stage}_$added -net_name clknet_${name}_${stage}_$added
+        }
+        puts [format "clock: %s hold at FF %.1f ps at axis_tready, %.1f ps at the stream outputs, %d buffers added" \
+            $name $input_slack $output_slack $count]
+    }
+}

@@ -13,11 +13,12 @@ open_top_corners 5_route $corners
 # ECO ON EXTRACTED WIRES
 # Repair after routing mends setup and hold only. The first whole sign-off run of the top found one
 # pin 6 ps over the 320 ps slew limit at SS, so slew and capacitance are repaired here on the
-# extracted wires, with a margin, and the nets that change are routed again.
+# extracted wires, and the nets that change are routed again. The margin is 20%, because the
+# flow's extraction read that pin below the 288 ps that a margin of 10% leaves.
 set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set route_time_limit 3600
-set slew_margin 10
-set cap_margin  10
+set slew_margin 20
+set cap_margin  20
 extract_parasitics -ext_model_file $extraction_rules
 read_constraints $::env(FLOW_SDC)
 global_route -start_incremental

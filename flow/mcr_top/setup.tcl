@@ -31,6 +31,12 @@ set east_ports           [lmap chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {fo
 set vertical_pin_layers   {M5 M7}
 set horizontal_pin_layers {M4 M6}
 
+# SLICE CLOCK PINS
+# Buffer and its delay in ps at FF, by which a slice's clock pin is moved within its stream ports'
+# hold window
+set slice_clock_buffer   BUFx4f_ASAP7_75t_L
+set slice_clock_step     8.0
+
 # LAYERS
 set min_routing_layer    M2
 set max_routing_layer    M7
