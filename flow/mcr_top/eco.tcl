@@ -11,16 +11,18 @@ set ::clock_tree_built 1
 open_top_corners 5_route $corners
 
 # ECO ON EXTRACTED WIRES
-# Repair after routing mends setup and hold only. The first whole sign-off run of the top found one
-# pin 6 ps over the 320 ps slew limit at SS, so slew and capacitance are repaired here on the
-# extracted wires, and the nets that change are routed again. The margin is 20%, because the
-# flow's extraction read that pin below the 288 ps that a margin of 10% leaves.
+# Repair after routing mends setup and hold only. The whole sign-off runs of the top found one pin
+# 6 ps over the 320 ps slew limit at SS, on the scan enable's buffer tree, so slew and capacitance
+# are repaired here on the extracted wires, and the nets that change are routed again. The scan
+# enable is constant in each mode, and repair passes over a constant net, so its case analysis is
+# lifted for this repair; its slew counts all the same.
 set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set route_time_limit 3600
-set slew_margin 20
-set cap_margin  20
+set slew_margin 10
+set cap_margin  10
 extract_parasitics -ext_model_file $extraction_rules
 read_constraints $::env(FLOW_SDC)
+unset_case_analysis [get_ports {scan_en scan_mode}]
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
