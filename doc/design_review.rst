@@ -256,15 +256,15 @@ reviewed with the requirements, the plan and the kit's views.
      - 118.1 x 163.5 um is 2,187.04 sites by 605.56 rows, and a slice pitch of 123.122 um is not a multiple of
        the 0.432 um step of sites, M3 and M5, so slice 7's pins would sit 0.014 um off the top's tracks.
      - A slice of 118.098 x 163.62 um (2,187 sites, 606 rows) and the 30.78 um band of T7; the row of
-       slices starts at x = 4.752 um, also on the 0.432 um step.
-     - The top's floorplan stops on a slice pitch or row start off the step; the routed top (run U1) has
+       slices starts at x = 3.888 um, also on the 0.432 um step.
+     - The top's floorplan stops on a slice pitch or row start off the step; the routed top of run U2 has
        no marker
    * - DR-28
      - low
      - In the lower slice the copy banks' keep-out starts at 32.94 um, inside the 2 to 36 um window of the ring
        and scan pins, so about 6 of the 69 west-edge pins face the bank's M4 obstruction.
      - Take the window's top from the lowest bank's keep-out by query.
-     - The slice's floorplan takes the window from the placed SRAMs (2 to 30.32 um in run U1)
+     - The slice's floorplan takes the window from the placed SRAMs (2 to 30.32 um in runs U1 and U2)
    * - DR-29
      - low
      - Slice 7's ``scan_out`` reaches the west-edge test pins over about 1,110 um: 4,000 + 777 + 30 = 4,807 ps
@@ -282,15 +282,16 @@ reviewed with the requirements, the plan and the kit's views.
      - The slice's spare grid starts 2.81 and 2.16 um inside the die, so its south-west corner is 23.3 um and
        a channel's south end 23.9 um from a node, which leaves about 1 um for the cluster.
      - Spare nodes at the slice's south corners, or the outer grid rows within 10 um of the core edge.
-     - Spare check on the routed top of run U1, which samples corners and channel ends: the worst point of
-       the die is 22.6 um from a spare flop
+     - Spare check on the routed top of run U2, which samples corners and channel ends: the worst point of
+       the die is 24.2 um from a spare flop (1 um sampling)
    * - DR-32
      - medium
      - Trial T7 ran on a die 27 um narrower, so each half-band path grows by about 10 ps against 0 ps of slack
        after repair, and T7 also ended at -10.1 ps of hold at FF with 107 supply markers on M8 and M9.
      - Route and extract the revised outline at both corners before adopting it.
-     - Run U1: the top routed with no marker at +26.2 ps of setup at SS and +0.7 ps of hold at FF in the
-       flow's timer; the whole sign-off run of the top judges it
+     - Run U2 (the outline with the port strip): the top routed with no marker at +43.4 ps of setup at SS
+       and +9.3 ps of hold at FF in the flow's timer, and every slack item of sign-off run S7 passes
+       through the slices' views; flat timing misses hold on the shared-buffer inputs, which is open
 
 
 Review of the port strip
@@ -322,7 +323,7 @@ was reviewed with the requirements, the plan and the placed top of the first str
        (989.55, 62.5) of the east edge lay 25.06 um from the nearest spare flop, inside slice 7. The check's
        1 um sampling read 24.99 um there.
      - Channels of 5.454 um (101 sites, the next slice pitch on the 0.432 um step), so the margins are
-       1.94 and 2.48 um.
+       2.81 and 2.97 um on the die of 990.9 x 198.18 um.
      - The spare check on the placed and routed top
    * - DR-35
      - medium

@@ -28,3 +28,6 @@ S4,mcr_slice,whole sign-off run on R6 with --record,28.5,0.0,4.9,0,0,37985,7147.
 U1,mcr_slice,routed and extracted (SS+FF),39.1,0.0,8.2,0,0,38231,7167.6,outline 118.098 x 163.62 um; SRAMs on 2.16 um steps; side pins below the lowest SRAM keep-out; 20 ps flow hold margin on axis_tready
 U1,mcr_top,routed and extracted (SS+FF),26.2,0.0,0.7,0,0,38336,4914.5,die 982.8 x 196.56 um and band 30.78 um with spares; sign-off timing (preview) found 4747 ports without buffers and 58 slew misses; superseded
 S5,mcr_slice,whole sign-off run on U1 with --record,37.4,0.0,7.0,0,0,38231,7167.6,SIGNOFF PASS
+U2,mcr_top,routed and extracted (SS+FF),43.4,0.0,9.3,0,0,44055,5289.7,die 990.9 x 198.18 um with a port strip of four rows; 8841 port buffers; 4124 hold buffers on the stream nets after extraction; SLVT 13.0%
+U3,mcr_top,routed and extracted (SS+FF),43.4,0.0,9.3,0,0,44055,5289.7,U2 with the ECO stage on extracted wires (3 cells resized for slew); trials without the slice clock offsets overflowed (23600 tracks) and are not taken
+T11,mcr_slice,routed and extracted (SS+FF; trial constraints),37.1,0.0,7.0,0,0,41023,7395.7,trial only: flow hold margins of 20 ps on sb inputs and 40 ps on stream outputs; 7205 hold buffers; not adopted yet
