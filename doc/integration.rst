@@ -6,30 +6,60 @@ hardened ``mcr_slice`` each (``u_slice_0`` to ``u_slice_7``, west to east). It t
 multicast packet from ingress, re-reads the packet from the shared buffer once for every copy, and streams
 the copies to the port MACs. What is seen at its ports and registers is defined in the Crinoline-MCR
 interface specification, and the derivations behind the floorplan and budgets are in the Crinoline-MCR plan.
-The block is not signed off. Both levels go through global placement (run P1), and the slice goes on through
-its clock tree and routing to GDS and timing views (run R5). The top is not routed yet.
+The slice signs off (run S5), and both levels are routed; the state of the top's sign-off is given in the
+README, with the run behind each figure.
 
 Deliverables
 ------------
 
 We hand over revisions A0 and B0, each with the views below. B0 changes only metal and via layers of the
-slice, so its die and pins are those of A0. The views come from these make targets and files:
+slice, so its die and pins are those of A0. ``make`` builds every view of A0, and ``make signoff`` builds
+both levels from a clean checkout, runs the sign-off command on each and then the project's own checks.
 
 ========  =========================================================  ==========================================
 View      ``mcr_slice``                                              ``mcr_top``
 ========  =========================================================  ==========================================
-Netlist   ``synth-slice``, ``route-slice`` (routed)                  ``synth-top``, ``place-top`` (placed)
-GDS       ``gds-slice``                                              no target yet
-LEF       ``abstract-slice`` (placed), ``views-slice`` (routed)      no target yet
-Liberty   ``views-slice``, one view each at SS, FF and TT            no target yet
-SPEF      written by ``route-slice``                                 no target yet
+Netlist   ``final.v`` of ``route-slice``                             ``final.v`` of ``route-top``
+GDS       ``gds-slice``                                              ``gds-top``, with the slice's GDS merged
+LEF       ``views-slice``                                            ``views-top``
+Liberty   ``views-slice``, one view each at SS, FF and TT            ``views-top``, one view each at SS, FF, TT
+SPEF      ``final.spef`` of ``route-slice``                          ``final.spef`` of ``route-top``
 SDC       ``mcr_slice_func.sdc``, ``mcr_slice_shift.sdc``            ``mcr_top_func.sdc``, ``mcr_top_shift.sdc``
 ========  =========================================================  ==========================================
 
-The synthesis and placement targets have run (run P1), and the slice's clock tree, routing, GDS and
-timing-view targets too (run R5). No committed target builds the top beyond global placement yet, so none of
-the top's GDS, LEF, Liberty or SPEF can be built now, and there is no ``make signoff`` target. The SDC files are in ``constraints/``. They source the sign-off installation's procedure
-for the mean clock arrival at the port registers, so the chip's timing run must read it as well.
+Each timing view is written in a session of its own, with only its corner loaded, from the SDC without a
+driving cell on the inputs, which the view would otherwise count into every arc. The views and netlists
+land in ``build/flow/LEVEL/`` and ``build/flow/LEVEL/views/``. The SDC files are in ``constraints/``. They
+source the sign-off installation's procedure for the mean clock arrival at the port registers, so the
+chip's timing run must read it as well.
+
+Die and pins
+------------
+
+The outline is derived in the plan, sections "Floorplan" and "Band height". The die is 990.9 x 198.18 um
+(5:1) with a core margin of 1.08 um. The eight slices, each 118.098 x 163.62 um, stand 2.7 um above the
+south edge of the die with 5.454 um channels, so slice ``s`` spans x = 3.888 + 123.552 s to
+121.986 + 123.552 s um and y = 2.7 to 166.32 um. The band above them (y = 166.32 to 197.1 um) holds the
+top's own logic and the east-west buses, and a strip of four rows below them (y = 1.08 to 2.16 um) holds
+one buffer for each stream port and spare cells. The channels and the margins beside the slices carry
+hard placement blockages.
+
+=======================================================  ==========================================
+View      ``mcr_slice``                                              ``mcr_top``
+========  =========================================================  ==========================================
+Netlist   ``final.v`` of ``route-slice``                             ``final.v`` of ``route-top``
+GDS       ``gds-slice``                                              ``gds-top``, with the slice's GDS merged
+LEF       ``views-slice``                                            ``views-top``
+Liberty   ``views-slice``, one view each at SS, FF and TT            ``views-top``, one view each at SS, FF, TT
+SPEF      ``final.spef`` of ``route-slice``                          ``final.spef`` of ``route-top``
+SDC       ``mcr_slice_func.sdc``, ``mcr_slice_shift.sdc``            ``mcr_top_func.sdc``, ``mcr_top_shift.sdc``
+========  =========================================================  ==========================================
+
+Each timing view is written in a session of its own, with only its corner loaded, from the SDC without a
+driving cell on the inputs, which the view would otherwise count into every arc. The views and netlists
+land in ``build/flow/LEVEL/`` and ``build/flow/LEVEL/views/``. The SDC files are in ``constraints/``. They
+source the sign-off installation's procedure for the mean clock arrival at the port registers, so the
+chip's timing run must read it as well.
 
 Die and pins
 ------------
@@ -43,14 +73,16 @@ margins beside the slices carry hard placement blockages.
 =======================================================  =====  ==================================================
 Interface                                                Edge   Position
 =======================================================  =====  ==================================================
-descriptor, free handle, ``core_clk``, ``core_rst_n``    north  30 um window at the middle, x = 462.9 to 492.9 um
+descriptor, free handle, ``core_clk``, ``core_rst_n``    north  30 um window at the middle, x = 480.45 to 510.45 um
 shared buffer of slice ``s``                             north  above slice ``s``, clear of the middle window
 AXI4-Stream of slice ``s``                               south  below slice ``s``
-register port, ``cfg_clk``, ``cfg_rst_n``                west   along the band, y = 170.06 to 189.58 um
-test (``scan_*``)                                        west   along the band, with the register port
+register port, ``cfg_clk``, ``cfg_rst_n``                west   along the band, y = 166.82 to 196.6 um
+test (``scan_*``) but ``scan_out[15:0]``                 west   along the band, with the register port
+``scan_out[15:0]``, the chains through the slices        east   along the band, y = 166.82 to 196.6 um
 =======================================================  =====  ==================================================
 
-Pins on the north and south edges are on M5 and M7, and those on the west edge on M4 and M6.
+Pins on the north and south edges are on M5 and M7, and those on the west and east edges on M4 and M6.
+Every port that switches has a buffer of its own beside its pin.
 
 Layers
 ------
@@ -75,14 +107,16 @@ Power
 -----
 
 The top's supply pins are its M9 straps. We assume flip-chip bumps of 16 um at a 50 um pitch for each rail,
-landing on M9, and the top's IR analysis feeds the grid at those points only. Stacked vias take each rail
+landing on M9: four rows of 39 bumps, VDD and VSS alternating 25 um apart along each row, centred on the
+die. The top's IR analysis feeds the grid at those points only, on the straps under each bump
+(``signoff/mcr_top.bumps.toml``, generated from the floorplan by ``make bump-sources``). Stacked vias take each rail
 from M9 through M8 and M7 to the slices' M6 straps and the band's grid. A sparser bump map than this needs a
 new IR analysis.
 
 The static drop limit is 3% per rail. Because the drops of the two levels add, it is shared as 0.5% in
 the slice, from its M6 supply pins to its cells, and 2.5% in the top, from the bumps to the slice pins and
 the band's cells. The SRAM power is an estimate, 4 mW per 256x34 and 6 mW per 256x64, and the SRAMs alone
-draw about 1.8 W/mm2 over a slice. No IR figure has been measured yet.
+draw about 1.45 W/mm2 over a slice. The slice's drop is 0.244% (run S5); the top's is in the README.
 
 Clocks, modes and resets
 ------------------------
@@ -157,7 +191,7 @@ shift.
 Each slice ends its 16 chains in lockup latches that open at the falling edge, and the top ends chains 16
 to 18 the same way, so chains 0 to 15 hold eight latches each. No chain mixes clocks or ends on a synchronizer's first stage. Chains are
 stitched by location after placement, from each flop's inverting output, so the chain order and polarity
-must be taken from the delivered netlist. The run table records no chain lengths yet.
+must be taken from the delivered netlist.
 
 Register port
 -------------
@@ -187,19 +221,5 @@ Address                              Contents                                   
 Open items
 ----------
 
-These are the items of the sign-off pending list and the run table.
-
-- Run P1 placed 32,551 cells in the slice (51.6% utilization, WNS +35 ps, hold -7 ps before repair) and
-  25,423 cells of the top's own logic (WNS -107 ps, TNS -11,096 ps), at SS with ideal clocks. The plan puts
-  the whole block at about 281,000 placed cells, against the original estimate of 224,000.
-- Neither level has a routed layout, so every sign-off check that needs one is pending, among them
-  equivalence, crossings, the power grid, IR drop, DRC, LVS and timing at every corner. The early sign-off
-  run passes at both levels for the SDC, constrained endpoints and exceptions.
-- The testbench's workload run does not pass yet, so there is no coverage, no mutant run and no
-  ``bench_egress_gbps`` or ``bench_copy_gap_cycles`` figure.
-- Gate-level simulation of the synthesized slice passes 0 of 10 runs, on the assertion
-  ``a_count_aligned`` in ``u_refcount.g_slice_check[2]``. There is no netlist of the top from the flow yet.
-  A trial synthesis gave 22,600 cells of the top's own logic.
-- The spare cells are not placed yet, and ``eco/`` holds no B0 change, so B0 and the spare-cell map
-  are not available.
-- Most rows of the design review have no covering test or run yet.
+The README lists what is closed and what is open, with the run behind each figure, and
+``signoff/pending`` lists each sign-off item that still fails, with its figure and cause.

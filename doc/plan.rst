@@ -320,11 +320,11 @@ derived again from that run:
    * - Slice outline
      - 118.098 x 163.62 um (2,187 sites by 606 rows), core 115.938 x 161.46 um
    * - Die
-     - 8 x 118.098 + 7 x 5.454 = 983.0 um of slices, 989.55 x 197.91 um at 5:1
+     - 8 x 118.098 + 7 x 5.454 = 983.0 um of slices, 990.9 x 198.18 um at 5:1
    * - Band
      - 30.78 um between the north edge and the slices
    * - Port strip
-     - four rows (1.08 um) below the slices, and one empty row between them and the slices
+     - four rows (1.08 um) below the slices, and two empty rows between them and the slices
 
 Run P1 placed 32,551 cells in the slice (6,676 um2, 51.6% of the core with the SRAMs). The partition
 table moves the slice least of its parts: 16 entries in place of 32 saved 662 of 30,989 synthesized cells.
@@ -367,7 +367,7 @@ height h + 31 + 2.16 um:
 - on the placement grid (0.054 um sites, 0.27 um rows) that is a slice of 118.098 x 163.62 um (2,187 sites by
   606 rows) under a 30.78 um band, a die of 982.8 x 196.56 um before the port strip below;
 - the slice pitch, 118.098 + 5.454 = 123.552 um, is a multiple of the 0.432 um step of sites, M3 and M5,
-  and the row of slices starts on that step too (x = 3.024 um), so every slice's pins meet the top's tracks
+  and the row of slices starts on that step too (x = 3.888 um), so every slice's pins meet the top's tracks
   alike;
 - each SRAM column (two group banks and a copy bank, 126 um of SRAM) still fits. The banks stand on
   multiples of 2.16 um, a whole number of rows and of M4 tracks, so that their 0.024 um pins lie on M4
@@ -377,10 +377,13 @@ height h + 31 + 2.16 um:
 - every port of the top that meets a slice pin gets a buffer of its own (sign-off wants a buffer or pad at
   each port that switches). The shared-buffer ports' buffers stand in the band under their pins. The
   stream ports (579 a slice) have no row below the slices, so the slices stand on a strip of four rows
-  for their buffers, plus one empty row, since a rail on the slices' edge would overlap their obstruction.
-  That adds 1.35 um to the die's height, and 5:1 then gives 989.55 x 197.91 um. The channels grow to
-  5.454 um (101 sites), the next pitch on the 0.432 um step, so that the margins beside the row of
-  slices stay about 2 um and every point of the die's edge within 24 um of a spare flop (DR-34). A
+  for their buffers. Two rows next to the slices stay empty, below and above them, because a rail on
+  the slices' edge would overlap their obstruction and the next row's M5 supply stubs would end within
+  0.13 um of their pins (run U2's first route had 1,204 markers there). The M6 strap pair stands in the
+  middle of the strip, which puts the next pair above the slices 3.6 um clear of their north edge. That
+  adds 1.62 um to the die's height, and 5:1 then gives 990.9 x 198.18 um. The channels grow to 5.454 um
+  (101 sites), the next pitch on the 0.432 um step, so that the margins beside the row of slices stay
+  below 3 um and every point of the die's edge within 25 um of a spare flop (DR-34). A
   0.27 um BUFx2 a port fills 2.4 of the strip's four rows under each slice's 65 um of stream pins, and
   the strip also takes hold buffers and a spare cluster every 30 um (DR-33). The strip is blocked during
   global placement, which would otherwise pull the band's registers for the slices' side pins into it
@@ -572,3 +575,14 @@ Verification
   gives the activity for power and prints ``egress_gbps`` and ``copy_gap_cycles``.
 - The handle life cycle is model-checked in Murphi, with one model of the messages and one of the
   reference-count pipeline cycle by cycle, at two slices and two handles.
+
+RTL freeze
+----------
+
+The RTL is frozen as of the sign-off runs of both levels on the revised outline (run S5, whole, and run
+S7, stopped in DRC with every function and logic check passed). The frozen RTL is that of commit b9d2778, its last change, with the testbench of commit 42956ce; no
+report, review or test of these runs called for an RTL change, and line and branch coverage stand at
+99.7% and 99.6% in the slice's run. From here an RTL change needs a reason from a report, a review or a
+failing test, stated in its commit. Revision B0 changes the RTL only through the patch in ``eco/``, which
+make applies to a copy.
+
