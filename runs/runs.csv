@@ -31,3 +31,7 @@ S5,mcr_slice,whole sign-off run on U1 with --record,37.4,0.0,7.0,0,0,38231,7167.
 U2,mcr_top,routed and extracted (SS+FF),43.4,0.0,9.3,0,0,44055,5289.7,die 990.9 x 198.18 um with a port strip of four rows; 8841 port buffers; 4124 hold buffers on the stream nets after extraction; SLVT 13.0%
 U3,mcr_top,routed and extracted (SS+FF),43.4,0.0,9.3,0,0,44055,5289.7,U2 with the ECO stage on extracted wires (3 cells resized for slew); trials without the slice clock offsets overflowed (23600 tracks) and are not taken
 T11,mcr_slice,routed and extracted (SS+FF; trial constraints),37.1,0.0,7.0,0,0,41023,7395.7,trial only: flow hold margins of 20 ps on sb inputs and 40 ps on stream outputs; 7205 hold buffers; not adopted yet
+U4,mcr_top,routed and extracted (SS+FF),43.4,0.0,9.3,0,0,44057,5290.0,U3 with the ECO stage repairing the scan enable's tree (1 resized; 2 buffers)
+S6,mcr_top,whole sign-off run on U2 (stopped in DRC),,,,,,44055,5289.7,structure (3 lockup latches not listed) electrical (1 slew pin) and ir (5.43%/4.64%) fail; slack 42/42 passes
+S7,mcr_top,whole sign-off run on U3 (stopped in DRC),,,,,,44055,5289.7,21 checks pass; electrical (1 slew pin) and ir (5.43%/4.64%) fail; drc clocks sdc constrained exceptions levels record did not report
+S8,mcr_top,sign-off run on U4 without drc and the function checks,,,,,,44057,5290.0,electrical slack gatesim equiv lvs pass; ir fails (5.43%/4.64%)
