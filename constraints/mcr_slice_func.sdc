@@ -43,6 +43,11 @@ set buffer_in [get_ports {sb_credit sb_rd_valid sb_rd_data*}]
 set buffer_out [get_ports {sb_ready sb_req_valid sb_req_handle* sb_req_beat*}]
 set_input_delay {*}$core -max 485 $buffer_in
 set_input_delay {*}$core -min 0 $buffer_in
+# Flat timing at the top found sb_rd_data short of hold into the landing registers, where the slice
+# is clocked after the band. The flow asks for the stream margin on these inputs as well.
+if {[info exists ::stream_hold_margin]} {
+    set_input_delay {*}$core -min [expr {-$::stream_hold_margin}] $buffer_in
+}
 set_output_delay {*}$core -max 485 $buffer_out
 set_output_delay {*}$core -min 0 $buffer_out
 
@@ -52,7 +57,7 @@ set stream_out [get_ports {axis_tvalid axis_tdata* axis_tkeep* axis_tlast}]
 set_input_delay {*}$core -max 390 $stream_in
 # axis_tready meets the top's pin with no cell between, and at the top the slice's registers can
 # be clocked after the top's mean arrival. The flow sets ::stream_hold_margin so that hold repair
-# leaves that much delay on the input; sign-off reads the budget of 0.
+# leaves that much delay on the input; sign-off reads the budgets of 0.
 set stream_hold_min 0
 if {[info exists ::stream_hold_margin]} {
     set stream_hold_min [expr {-$::stream_hold_margin}]
@@ -60,6 +65,11 @@ if {[info exists ::stream_hold_margin]} {
 set_input_delay {*}$core -min $stream_hold_min $stream_in
 set_output_delay {*}$core -max 390 $stream_out
 set_output_delay {*}$core -min 0 $stream_out
+# The stream outputs meet the top's port registers through one buffer. Twice the margin lets the
+# top clock those registers up to that much after the slice, with no delay on the slice's clock pin.
+if {[info exists ::stream_hold_margin]} {
+    set_output_delay {*}$core -min [expr {-2 * $::stream_hold_margin}] $stream_out
+}
 
 # Band and configuration ring
 set band_in [get_ports {slice_id* bcast_valid bcast_slot bcast_group* bcast_handle* bcast_length* bcast_pkey*

@@ -60,5 +60,6 @@ set tap_distance         25
 set place_density        0.60
 
 # TIMING
-# Hold margin on axis_tready, in ps, against a later slice clock at the top (see the constraints)
+# Hold margin at the ports that meet the top's registers, in ps, against a later slice clock there
+# (see the constraints)
 set ::stream_hold_margin 20
