@@ -344,3 +344,60 @@ was reviewed with the requirements, the plan and the placed top of the first str
        at the old points and check-bump-sources would fail.
      - The points are generated again with each change of the top's floorplan.
      - check-bump-sources
+
+
+Review of the top's supply grid
+-------------------------------
+
+Runs S6 to S8 failed the top's static drop at 5.43%. The plan then replaced the stacks from M9 to M6
+with M7 straps every 5.4 um for each rail (5.376 um after DR-39), joined to every M8 and M6 strap that
+they cross, and M8 and M9 straps of 2.0 um every 6.48 um (run G1). That change was reviewed with the
+requirements and the plan. The review's own mesh model of one rail gave 0.97% (VDD) and 1.49% (VSS), the
+worst at slice 0's west SRAM column, about 40 um from the nearest VSS bump.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-38
+     - high
+     - The committed bump feed points were still those of the old 10.8 um straps: of the 370 VDD points only
+       108 lay on a VDD strap of the new grid, 132 on VSS straps and 130 on none, so the sign-off analysis
+       would feed the wrong metal.
+     - The points are generated again from the new floorplan (624 on VDD, 540 on VSS) and committed with
+       the grid.
+     - check-bump-sources; the top's sign-off run
+   * - DR-39
+     - medium
+     - The M7 straps were off M7's track grid (tracks at 0.016 um plus a multiple of 0.064 um): a pitch of
+       5.4 um is 84.375 tracks, so only one strap in eight was centred on a track, and an off-track strap
+       blocks one track more. The plan's "a fifth of the tracks" was also short; on-grid straps block 22
+       of every 84 tracks.
+     - Pitch 5.376 um (84 tracks), the pair 2.56 um apart (40 tracks), the first centre on a track; the
+       plan states 26%.
+     - The top's floorplan DEF (every M7 strap centre on a track) and its detailed route
+   * - DR-40
+     - low
+     - In one channel an M7 strap overlapped the channel's VSS M6 piece by 0.028 um, less than one V6 cut
+       with its enclosure (0.054 um), so that piece got no via there.
+     - The strap offsets moved with DR-39. The grid builder now warns of 38 such overlaps (PDN-0110), all
+       at slice 7's west pins, where a strap overlaps a pin by 0.024 um and gets no via; each of those pins
+       crosses about 20 other M7 straps of its rail, with vias.
+     - The sign-off grid check (supply connectivity) on the routed top
+   * - DR-41
+     - low
+     - The plan gave the SRAMs 28 mW a slice (1.45 W/mm2), while the IR analysis takes the sign-off
+       power analysis's 46.5 mW of a slice's 63.5 mW.
+     - The plan says which figures the analysis takes, the more pessimistic ones.
+     - The plan's "Power" section
+   * - DR-42
+     - low
+     - The plan put the bumps on M9 without saying how a 16 um pad avoids the other rail's straps under it.
+     - The plan states that a pad joins only its own rail's M9 straps, through V9 from the pad layer, as
+       the analysis feeds them.
+     - The plan's "Power" section

@@ -516,14 +516,24 @@ Power
 
 - Slice: M1 and M2 follow-pin rails, M5 and M6 straps, M5 straps across the SRAMs' M4 supply pins, supply
   pins on M6.
-- Top: M8 and M9 straps over the whole die, stacked through M7 onto the slices' M6 straps and the band's
-  grid. M7 carries signals between the power stacks.
-- The grid is fed from flip-chip bumps on M9, taken as 16 um pads at a 50 um pitch for each rail. The top's
-  IR analysis feeds the grid at the bumps only.
+- Top: M9 and M8 straps of 2.0 um (the kit's widest) every 6.48 um for each rail over the whole die, and
+  M7 straps of 0.544 um every 5.376 um (84 tracks) for each rail, centred on M7 tracks. Each M7 strap is
+  joined to every M8 strap and every M6 strap that it crosses, the slices' supply pins included. The M7
+  straps block 22 of every 84 tracks (26%), and M7 carries signals between them. M6 stays 0.3 um clear of
+  the slices' sides.
+- A first grid stacked vias from M9 straight down to M6 and had no M7 straps. Its stacks took the M8
+  crossings, so that only 368 of 3,312 M8 to M9 crossings had vias, and the drop reached 5.4% at a slice
+  (run S7). Joining M8 through M7 straps brought it to 1.3% in the same analysis (run G1).
+- The grid is fed from flip-chip bumps on M9, taken as 16 um pads at a 50 um pitch for each rail, VDD and
+  VSS alternating 25 um apart along rows 50 um apart. A pad joins only the M9 straps of its own rail under
+  it (through V9 from the pad layer), so the top's IR analysis feeds those straps under each pad and
+  nothing else.
 - The static drop limit of 3% per rail is split as 0.5% inside the slice (its M6 pins to its cells) and 2.5%
   from the bumps to the slice pins and band cells, because the drops of the two levels add. The SRAMs alone
   draw about 1.45 W/mm2 over a slice (28 mW on 19,323 um2), at the estimated 4 mW per 256x34 and 6 mW per 256x64, so the top's
-  share is the larger one.
+  share is the larger one. The sign-off command's power analysis of the workload counts 46.5 mW of a
+  slice's 63.5 mW for its SRAMs (run S5), and the IR analysis of both levels takes those figures, which
+  are the more pessimistic ones.
 
 Layers and threshold voltages
 -----------------------------

@@ -30,7 +30,10 @@ if {$antenna_violations > 0} {
 
 # REPAIR ON EXTRACTED WIRES
 set extraction_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-set setup_margin 5
+# The routed wires cost the clock tree's branches to the free-return registers up to 85 ps of skew
+# against a path of the reference counts (run U6 kept 5.6 ps with a margin of 5), so setup is
+# repaired with a margin of 25 ps.
+set setup_margin 25
 set hold_margin  5
 repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $extraction_rules] \
