@@ -35,3 +35,9 @@ U4,mcr_top,routed and extracted (SS+FF),43.4,0.0,9.3,0,0,44057,5290.0,U3 with th
 S6,mcr_top,whole sign-off run on U2 (stopped in DRC),,,,,,44055,5289.7,structure (3 lockup latches not listed) electrical (1 slew pin) and ir (5.43%/4.64%) fail; slack 42/42 passes
 S7,mcr_top,whole sign-off run on U3 (stopped in DRC),,,,,,44055,5289.7,21 checks pass; electrical (1 slew pin) and ir (5.43%/4.64%) fail; drc clocks sdc constrained exceptions levels record did not report
 S8,mcr_top,sign-off run on U4 without drc and the function checks,,,,,,44057,5290.0,electrical slack gatesim equiv lvs pass; ir fails (5.43%/4.64%)
+G1,mcr_top,supply grid trials on U4 (IR analysis only),,,,,,,,static drop of VDD 5.43% on the old grid; 1.32% (VSS 1.34%) with M7 straps every 5.4 um and M8/M9 2.0 um every 6.48 um
+S9,mcr_top,sign-off DRC alone on U4 (stopped),,,,,,44057,5290.0,stopped after 92 of 400 windows; V6.S.1-2-3 and M7.W.2 on the old grid's stacks
+T11,mcr_slice,adopted at commit 9e71f43,37.1,0.0,7.0,0,0,41023,7395.7,flow hold margins of 20 ps on sb inputs and 40 ps on stream outputs
+S10,mcr_slice,whole sign-off run (commit 9e71f43),35.7,0.0,6.8,,0,41023,7395.7,SIGNOFF PASS; 27 checks; IR 0.244%; 64.1 mW
+U6,mcr_top,routed and extracted (SS+FF),5.6,0.0,8.3,0,0,41122,5013.7,new supply grid and T11 slice; no clock-pin buffer on any slice; setup repaired with a 5 ps margin
+U7,mcr_top,routed and extracted (SS+FF),26.8,0.0,8.3,0,0,41122,5014.4,U6 with setup repaired on extracted wires at a 25 ps margin (commit 089c7f3)

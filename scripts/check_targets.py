@@ -2,7 +2,8 @@
 # Targets of the specification that the sign-off command does not measure, from a placed or
 # routed DEF of each level: slice utilization, channels between slices, the outline's aspect
 # ratio and the share of SLVT cells at each level and over the whole block. Fillers and decaps
-# are left out of every count, so a routed DEF reads as its placed one. Where a level's figures
+# are left out of every count. The plan sizes the slice on placed cells, so utilization can be
+# read from the placed DEF while the rest is read from the routed one. Where a level's figures
 # report from the flow is given, its cell area and SLVT share must agree with the DEF.
 import argparse
 import os
@@ -20,6 +21,7 @@ parser.add_argument("--top-def", required=True)
 parser.add_argument("--lef", nargs="+", required=True, help="the kit's LEF files, with the SRAMs'")
 parser.add_argument("--slice-report", help="the slice's place_figures.txt or final_figures.txt")
 parser.add_argument("--top-report", help="the top's place_figures.txt or final_figures.txt")
+parser.add_argument("--utilization-def", help="the slice's placed DEF for its utilization (default: --slice-def)")
 parser.add_argument("--slice-master", default="mcr_slice")
 parser.add_argument("--utilization", type=float, nargs=2, default=[45.0, 55.0], help="% of the slice core")
 parser.add_argument("--max-channel", type=float, default=10.0, help="um between neighbouring slices")
@@ -45,6 +47,7 @@ try:
     masters, sites = def_reader.read_lef(arguments.lef)
     slice_layout = def_reader.read_def(arguments.slice_def)
     top_layout = def_reader.read_def(arguments.top_def)
+    placed_layout = def_reader.read_def(arguments.utilization_def) if arguments.utilization_def else slice_layout
 except (OSError, ValueError, IndexError) as error:
     cannot_run(error)
 
@@ -96,20 +99,21 @@ top_counts = level_counts(top_name, top_layout)
 
 # SLICE UTILIZATION
 # Cells, taps and SRAMs over the core, which is the box of the slice's rows.
+placed_counts = level_counts(slice_name, placed_layout) if arguments.utilization_def else slice_counts
 try:
-    rows = def_reader.row_boxes(slice_layout, sites)
+    rows = def_reader.row_boxes(placed_layout, sites)
 except ValueError as error:
     cannot_run(f"{slice_name}: {error}")
 if not rows:
     cannot_run(f"{slice_name} has no rows")
 core = (min(box[0] for box in rows), min(box[1] for box in rows), max(box[2] for box in rows), max(box[3] for box in rows))
 core_area = (core[2] - core[0]) * (core[3] - core[1])
-used = slice_counts["cell_area"] + slice_counts["tap_area"] + slice_counts["block_area"]
+used = placed_counts["cell_area"] + placed_counts["tap_area"] + placed_counts["block_area"]
 utilization = 100.0 * used / core_area
 low, high = arguments.utilization
-print(f"targets: {slice_name} utilization {utilization:.1f}% ({slice_counts['cell_area']:.1f} um2 of cells, "
-      f"{slice_counts['tap_area']:.1f} of taps, {slice_counts['block_area']:.1f} of SRAMs, over a core of "
-      f"{core_area:.1f} um2)")
+print(f"targets: {slice_name} utilization {utilization:.1f}% ({placed_counts['cell_area']:.1f} um2 of cells, "
+      f"{placed_counts['tap_area']:.1f} of taps, {placed_counts['block_area']:.1f} of SRAMs, over a core of "
+      f"{core_area:.1f} um2) in {arguments.utilization_def or arguments.slice_def}")
 if not low <= utilization <= high:
     finding(f"{slice_name} utilization {utilization:.1f}%, outside {low:.0f} to {high:.0f}%")
 

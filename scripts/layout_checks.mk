@@ -4,6 +4,8 @@
 SPARES_SLICE_DEF ?= $(mcr_slice_DIR)/2_place.def
 SPARES_TOP_DEF   ?= $(mcr_top_DIR)/2_place.def
 TARGETS_REPORT   ?= place_figures.txt
+# The plan sizes the slice on placed cells, so its utilization is always read after placement.
+UTILIZATION_DEF  ?= $(mcr_slice_DIR)/2_place.def
 
 .PHONY: check-spares test-check-spares check-targets test-check-targets
 
@@ -12,7 +14,7 @@ check-spares:
 
 check-targets:
 	python3 scripts/check_targets.py --slice-def $(SPARES_SLICE_DEF) --top-def $(SPARES_TOP_DEF) --lef $(KIT_LEFS) \
-	    --slice-report $(mcr_slice_DIR)/reports/$(TARGETS_REPORT) --top-report $(mcr_top_DIR)/reports/$(TARGETS_REPORT)
+	    --utilization-def $(UTILIZATION_DEF) --slice-report $(mcr_slice_DIR)/reports/$(TARGETS_REPORT) --top-report $(mcr_top_DIR)/reports/$(TARGETS_REPORT)
 
 # $(1): check, $(2): case name
 define refuse_case
