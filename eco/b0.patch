@@ -1,6 +1,5 @@
-diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-20 23:47:06.000000000 +0000
-+++ b/design.json	2026-12-20 23:50:09.729204192 +0000
+--- a/design.json
++++ b/design.json
 @@ -81,7 +81,8 @@
        "+test=partition",
        "+test=handles",
@@ -11,9 +10,8 @@ diff -ruN a/design.json b/design.json
      ],
      "timescale": "1ns/1ps"
    },
-diff -ruN a/designs/mcr_slice.json b/designs/mcr_slice.json
---- a/designs/mcr_slice.json	2026-12-20 23:47:06.000000000 +0000
-+++ b/designs/mcr_slice.json	2026-12-20 23:50:09.730485344 +0000
+--- a/designs/mcr_slice.json
++++ b/designs/mcr_slice.json
 @@ -69,7 +69,8 @@
        "+test=partition",
        "+test=handles",
@@ -24,26 +22,32 @@ diff -ruN a/designs/mcr_slice.json b/designs/mcr_slice.json
      ],
      "instance": "dut.u_slice_0",
      "timescale": "1ns/1ps"
-diff -ruN a/rtl/mcr_launch.sv b/rtl/mcr_launch.sv
---- a/rtl/mcr_launch.sv	2026-12-20 23:47:06.000000000 +0000
-+++ b/rtl/mcr_launch.sv	2026-12-20 23:49:47.541943720 +0000
-@@ -62,15 +62,11 @@
+--- a/rtl/mcr_launch.sv
++++ b/rtl/mcr_launch.sv
+@@ -59,20 +59,14 @@
+ 
+     // Launch decision input register. The match, the P_Key's full-member bit and the copy's
+     // full-only bit all stay here, because the B0 drop term is built on them from spare gates.
+-    // Nothing in A0 reads the two bits, so they carry keep, or synthesis removes them and the
+-    // registers that feed them.
      logic        head_valid;
      logic [6:0]  head_handle;
      logic [12:2] head_length;
 -    /* verilator lint_off UNUSEDSIGNAL */
-     logic        head_pkey_full;
+-    (* keep *) logic head_pkey_full;
 -    /* verilator lint_on UNUSEDSIGNAL */
++    logic        head_pkey_full;
      logic [15:0] head_dlid;
      logic [15:0] head_slid;
      logic [3:0]  head_sl;
 -    /* verilator lint_off UNUSEDSIGNAL */
-     logic        head_full_only;
+-    (* keep *) logic head_full_only;
 -    /* verilator lint_on UNUSEDSIGNAL */
++    logic        head_full_only;
      logic        head_uncorrectable;
      logic        head_match;
  
-@@ -145,8 +141,9 @@
+@@ -147,8 +141,9 @@
      end
  
      // DECISION
@@ -55,9 +59,8 @@ diff -ruN a/rtl/mcr_launch.sv b/rtl/mcr_launch.sv
      assign send = head_valid && pass && req_take && !fifo_full;
      assign drop = head_valid && !pass && (drop_count != 2'd2);
      assign retire = send || drop;
-diff -ruN a/rtl/mcr_slice_regs.sv b/rtl/mcr_slice_regs.sv
---- a/rtl/mcr_slice_regs.sv	2026-12-20 23:47:06.000000000 +0000
-+++ b/rtl/mcr_slice_regs.sv	2026-12-20 23:49:47.542287155 +0000
+--- a/rtl/mcr_slice_regs.sv
++++ b/rtl/mcr_slice_regs.sv
 @@ -47,9 +47,7 @@
    input  logic        ev_copy_sent,
    input  logic        ev_pkey_drop,
@@ -105,9 +108,8 @@ diff -ruN a/rtl/mcr_slice_regs.sv b/rtl/mcr_slice_regs.sv
      end
      if (is_diagnostic) begin
        local_data = {22'd0, diagnostic_copy, diagnostic_group, 1'b0, diagnostic_check};
-diff -ruN a/tb/mcr_ref_model.sv b/tb/mcr_ref_model.sv
---- a/tb/mcr_ref_model.sv	2026-12-20 23:47:06.000000000 +0000
-+++ b/tb/mcr_ref_model.sv	2026-12-20 23:49:51.212094970 +0000
+--- a/tb/mcr_ref_model.sv
++++ b/tb/mcr_ref_model.sv
 @@ -385,6 +385,8 @@
            count = entry[18:9];
            if (count > 512)
@@ -131,9 +133,8 @@ diff -ruN a/tb/mcr_ref_model.sv b/tb/mcr_ref_model.sv
            begin
              copy_t c;
              c.id = id;
-diff -ruN a/tb/mcr_tb.sv b/tb/mcr_tb.sv
---- a/tb/mcr_tb.sv	2026-12-20 23:47:06.000000000 +0000
-+++ b/tb/mcr_tb.sv	2026-12-20 23:50:09.725724023 +0000
+--- a/tb/mcr_tb.sv
++++ b/tb/mcr_tb.sv
 @@ -1061,7 +1061,7 @@
      end
      write_group(s, 60, 300, copy_checks.size());

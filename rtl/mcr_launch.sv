@@ -59,17 +59,19 @@ module mcr_launch (
 
     // Launch decision input register. The match, the P_Key's full-member bit and the copy's
     // full-only bit all stay here, because the B0 drop term is built on them from spare gates.
+    // Nothing in A0 reads the two bits, so they carry keep, or synthesis removes them and the
+    // registers that feed them.
     logic        head_valid;
     logic [6:0]  head_handle;
     logic [12:2] head_length;
     /* verilator lint_off UNUSEDSIGNAL */
-    logic        head_pkey_full;
+    (* keep *) logic head_pkey_full;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [15:0] head_dlid;
     logic [15:0] head_slid;
     logic [3:0]  head_sl;
     /* verilator lint_off UNUSEDSIGNAL */
-    logic        head_full_only;
+    (* keep *) logic head_full_only;
     /* verilator lint_on UNUSEDSIGNAL */
     logic        head_uncorrectable;
     logic        head_match;
