@@ -1,10 +1,14 @@
 include = "signoff/mcr_slice.limits.toml"
 design = "designs/mcr_slice.json"
 
+# Folder of the slice's layout; a trial layout can be judged from a folder of its own.
+[vars]
+slice_layout = "build/flow/mcr_slice"
+
 [files]
-synth = "build/flow/mcr_slice/synth/mcr_slice.v"
-def = "build/flow/mcr_slice/final.def"
-gds = "build/flow/mcr_slice/final.gds"
+synth = "$slice_layout/synth/mcr_slice.v"
+def = "$slice_layout/final.def"
+gds = "$slice_layout/final.gds"
 
 # MODES
 [[mode]]
