@@ -5,12 +5,15 @@ B0_DIR   := build/eco/b0
 B0_PATCH ?= eco/b0.patch
 B0_OUT   := build/signoff-b0
 
-.PHONY: b0-sources b0-function
+.PHONY: b0-sources b0-function b0-synth b0-layout b0-gds-compare test-b0-gds-compare b0-scan-sim b0-xcheck
 
 # The patch is made against the frozen A0 sources, so a hunk that only fits at an offset or with
-# fuzz means that those sources have changed, and the copy is refused.
-b0-sources:
-	@rm -rf $(B0_DIR)
+# fuzz means that those sources have changed, and the copy is refused. Only the copied sources are
+# replaced, so that B0's netlist and layout beside them stay.
+B0_SOURCES := $(B0_DIR)/sources.stamp
+
+$(B0_SOURCES): $(B0_PATCH) $(shell find rtl tb designs -type f) design.json
+	@rm -rf $(B0_DIR)/rtl $(B0_DIR)/tb $(B0_DIR)/designs $(B0_DIR)/design.json $@
 	@mkdir -p $(B0_DIR)
 	@cp -r rtl tb design.json designs $(B0_DIR)/
 	@patch -d $(B0_DIR) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
@@ -18,7 +21,113 @@ b0-sources:
 	@if grep '^Hunk' $(B0_DIR)/patch.log; then echo "$(B0_PATCH) does not apply cleanly"; exit 1; fi
 	@sed -i -e 's#"rtl/#"$(B0_DIR)/rtl/#' -e 's#"tb/#"$(B0_DIR)/tb/#' \
 	    $(B0_DIR)/design.json $(B0_DIR)/designs/mcr_slice.json
+	@touch $@
 	@echo "B0 sources in $(B0_DIR)"
+
+b0-sources: $(B0_SOURCES)
 
 b0-function: b0-sources
 	signoff run signoff/mcr_top_b0.toml --only design,bench,coverage,mutants -j 6 --out $(B0_OUT)/mcr_top-function
+
+# SYNTHESIS OF THE PATCHED SLICE
+# Sign-off's equiv check compares B0's routed netlist with this one, and its rtl check this one with
+# the patched RTL; it is never placed.
+B0_SLICE_RTL     = $(shell python3 -c "import json; print(' '.join(json.load(open('$(B0_DIR)/designs/mcr_slice.json'))['files']))")
+B0_SYNTH_DIR    := $(B0_DIR)/synth
+B0_SYNTH_THREADS := 4
+
+$(B0_SYNTH_DIR)/mcr_slice.v: $(B0_SOURCES) $(mcr_slice_SDC) tools/synth.tcl
+	@mkdir -p $(@D)
+	@echo "synthesis of B0's mcr_slice"
+	@THREADS=$(B0_SYNTH_THREADS) SYNTH_TOP=mcr_slice SYNTH_RTL="$(B0_SLICE_RTL)" SYNTH_SDC=$(mcr_slice_SDC) \
+	SYNTH_OUT_DIR=$(@D) SYNTH_LIBS="$(KIT_LIBS_SS)" SYNTH_LEFS="$(KIT_LEFS)" SYNTH_DONT_USE="$(DONT_USE)" \
+	SYNTH_BLACKBOXES= $(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@tail -4 $(@D)/synth.log
+
+b0-synth: $(B0_SYNTH_DIR)/mcr_slice.v
+
+# LAYOUT
+# B0's slice is A0's routed database with spare cells joined and the touched nets routed again.
+# B0_CHANGES lists the changes the script makes (1: full members only, 2: zero-count flag). A0's
+# files are hashed into the key but are no prerequisite, so that nothing here rebuilds A0.
+B0_LAYOUT_DIR := $(B0_DIR)/mcr_slice
+B0_CHANGES    ?= 1 2
+B0_THREADS    := 4
+B0_START_DB   := $(mcr_slice_DIR)/final.odb
+B0_LAYOUT_LIB := $(addprefix flow/lib/,stage.tcl kit.tcl constraints.tcl corners.tcl)
+B0_LAYOUT_ENV  = FLOW_LEVEL=mcr_slice FLOW_BUILD=$(B0_LAYOUT_DIR) FLOW_NETLIST= FLOW_SDC=$(mcr_slice_SDC) \
+                 FLOW_BLOCK_LEFS= FLOW_BLOCK_LIBS= ECO_START_DB=$(B0_START_DB) ECO_CHANGES="$(B0_CHANGES)"
+
+$(B0_LAYOUT_DIR)/keys/layout.key: FORCE
+	@test -f $(B0_START_DB) || { echo "no A0 database $(B0_START_DB)"; exit 1; }
+	$(call update_key,$(B0_START_DB) flow/mcr_slice/eco_b0.tcl flow/mcr_slice/setup.tcl $(B0_LAYOUT_LIB) $(mcr_slice_SDC) $(KIT_LIBS_SS) $(KIT_LIBS_FF),$(B0_CHANGES) $(B0_THREADS))
+
+$(B0_LAYOUT_DIR)/final.odb: $(B0_LAYOUT_DIR)/keys/layout.key
+	@echo "B0 layout of mcr_slice (changes $(B0_CHANGES))"
+	@rm -f $@
+	@$(B0_LAYOUT_ENV) $(PLACE_ROUTE) -threads $(B0_THREADS) -log $(B0_LAYOUT_DIR)/eco.log flow/mcr_slice/eco_b0.tcl > /dev/null \
+	    || { rm -f $@; grep '^eco:' $(B0_LAYOUT_DIR)/eco.log; tail -5 $(B0_LAYOUT_DIR)/eco.log; exit 1; }
+	@grep -E '^eco:' $(B0_LAYOUT_DIR)/eco.log
+
+# The GDS is streamed as A0's is, by the Makefile's recipe.
+$(B0_LAYOUT_DIR)/final.gds: $(B0_LAYOUT_DIR)/final.odb $(KIT_GDS) $(KIT_DIR)/KLayout/asap7.lyt
+	@echo "GDS of B0's mcr_slice"
+	@sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(KIT_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' \
+	    $(KIT_DIR)/KLayout/asap7.lyt > $(B0_LAYOUT_DIR)/asap7.lyt
+	@GDS_ALLOW_EMPTY='$(GDS_EMPTY_CELLS)' $(STREAM) -rd design_name=mcr_slice -rd in_def=$(B0_LAYOUT_DIR)/final.def \
+	    -rd in_files="$(KIT_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
+	    -rd tech_file=$(B0_LAYOUT_DIR)/asap7.lyt -r $(FLOW_HOME)/util/def2stream.py > $(B0_LAYOUT_DIR)/gds.log 2>&1 \
+	    || { rm -f $@; tail -20 $(B0_LAYOUT_DIR)/gds.log; exit 1; }
+	@grep -E "ERROR|WARNING" $(B0_LAYOUT_DIR)/gds.log | sort | uniq -c | head -5
+
+b0-layout: $(B0_LAYOUT_DIR)/final.gds
+
+# GDS AGAINST A0
+# Layer by layer, B0's GDS may differ from A0's only on metal and via layers from M1 up.
+B0_PYTHON    := $(or $(PYTHON_EXE),python3)
+B0_GDS_CHECK  = $(B0_PYTHON) scripts/compare_gds_layers.py $(mcr_slice_DIR)/final.gds $(1) --tech $(KIT_DIR)/KLayout/asap7.lyt
+
+b0-gds-compare: $(B0_LAYOUT_DIR)/final.gds
+	@$(call B0_GDS_CHECK,$(B0_LAYOUT_DIR)/final.gds) > $(B0_DIR)/gds_compare.log 2>&1 \
+	    || { cat $(B0_DIR)/gds_compare.log; exit 1; }
+	@cat $(B0_DIR)/gds_compare.log
+
+# The comparison must refuse B0's GDS with one more box on the active layer (11/0 in the kit's
+# layer properties), which no metal-only change can draw.
+B0_BAD_GDS := $(B0_DIR)/bad/final_active_box.gds
+
+test-b0-gds-compare: $(B0_LAYOUT_DIR)/final.gds
+	@mkdir -p $(dir $(B0_BAD_GDS))
+	@$(B0_PYTHON) -c "import klayout.db as db; layout = db.Layout(); layout.read('$<'); \
+	    layout.top_cell().shapes(layout.layer(11, 0)).insert(db.Box(20000, 20000, 20540, 20270)); \
+	    layout.write('$(B0_BAD_GDS)')"
+	@if $(call B0_GDS_CHECK,$(B0_BAD_GDS)) > $(B0_DIR)/bad/gds_compare.log 2>&1; then \
+	    cat $(B0_DIR)/bad/gds_compare.log; echo "FAIL: an extra active shape passed the GDS comparison"; exit 1; \
+	fi
+	@grep -q 'layer 11/0 .*BELOW METAL' $(B0_DIR)/bad/gds_compare.log \
+	    || { cat $(B0_DIR)/bad/gds_compare.log; echo "FAIL: the comparison failed without naming layer 11/0"; exit 1; }
+	@grep 'BELOW METAL\|FAIL' $(B0_DIR)/bad/gds_compare.log
+	@echo "ok: $(B0_BAD_GDS) refused"
+
+# SCAN AND RESET ON B0'S NETLIST
+# The chains are traced again on B0's routed netlist, which holds one more flop than A0's, and
+# shifted through it; the reset run shows every control output known, as on A0.
+B0_CHECKS := $(B0_DIR)/checks
+
+$(B0_CHECKS)/scan/expect.svh: $(B0_LAYOUT_DIR)/final.odb scripts/scan_chains.py
+	@mkdir -p $(@D)
+	@python3 scripts/scan_chains.py $(B0_LAYOUT_DIR)/final.v $@ --chains $(mcr_slice_CHAINS) --json $(@D)/chains.json \
+	    > $(@D)/chains.log || { cat $(@D)/chains.log; rm -f $@; exit 1; }
+	@tail -1 $(@D)/chains.log
+
+b0-scan-sim: $(B0_CHECKS)/scan/expect.svh $(CELL_MODELS)
+	@$(call gate_sim,mcr_slice,$(B0_LAYOUT_DIR)/final.v,scan_shift_tb,$(B0_CHECKS)/scan) \
+	    || { grep -E 'FAIL|ERROR|error' $(B0_CHECKS)/scan/sim.log | head -20; exit 1; }
+	@grep -q 'scan shift: PASS' $(B0_CHECKS)/scan/sim.log || { echo "FAIL: the scan shift of B0 did not finish"; exit 1; }
+	@grep '^scan shift' $(B0_CHECKS)/scan/sim.log
+
+b0-xcheck: $(B0_LAYOUT_DIR)/final.odb $(CELL_MODELS)
+	@mkdir -p $(B0_CHECKS)/xcheck
+	@$(call gate_sim,mcr_slice,$(B0_LAYOUT_DIR)/final.v,xcheck_tb,$(B0_CHECKS)/xcheck) \
+	    || { grep -E 'ERROR|error' $(B0_CHECKS)/xcheck/sim.log | head -20; exit 1; }
+	@grep 'x check: PASS' $(B0_CHECKS)/xcheck/sim.log || { echo "FAIL: the reset run of B0 did not finish"; exit 1; }

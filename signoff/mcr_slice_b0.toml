@@ -3,16 +3,19 @@ name = "mcr_slice-b0"
 # make b0-sources writes the patched copy of the RTL and testbench that this design names.
 design = "build/eco/b0/designs/mcr_slice.json"
 
-# The layout files follow B0's database, which the ECO script writes:
-# [files]
-# synth = "<netlist synthesized from the patched RTL>"
-# def = "<B0 slice DEF>"
-# gds = "<B0 slice GDS>"
-#
-# [frozen]
-# start = "<A0 slice DEF>"
-# keep = [...]
-# layers = [...]
+# The layout is A0's routed database with spare cells joined (make b0-layout), and the netlist
+# that the equivalence check compares it with is synthesized from the patched RTL (make b0-synth).
+[files]
+synth = "build/eco/b0/synth/mcr_slice.v"
+def = "build/eco/b0/mcr_slice/final.def"
+gds = "build/eco/b0/mcr_slice/final.gds"
+
+[frozen]
+start = "build/flow/mcr_slice/final.def"
+keep = ["ports", "placement", "base_layers", "pins", "outline", "pin_order", "clock_tree"]
+# The new wires run on M1 to M6 and the vias between them, as A0's do, so only the layers above
+# the slice's own stay frozen: they must stay empty for the top's wiring.
+layers = ["V6", "M7", "V7", "M8", "V8", "M9", "V9"]
 
 # MODES
 [[mode]]

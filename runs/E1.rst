@@ -1,0 +1,60 @@
+Run E1: revision B0's slice, metal-only, from A0's routed database
+==================================================================
+
+``make b0-layout`` at the commit that adds ``flow/mcr_slice/eco_b0.tcl``, on the routed A0 slice of run U8,
+with both changes of revision B0 (``B0_CHANGES = 1 2``, four threads, under a minute). Then ``make b0-synth``
+(the patched RTL, for sign-off's equivalence), ``make b0-scan-sim b0-xcheck b0-gds-compare
+test-b0-gds-compare``, and ``signoff run signoff/mcr_slice_b0.toml --only
+frozen,structure,electrical,slack,routing,equiv,rtl -j 4`` (run S14).
+
+What the script drew
+--------------------
+
+Change 1, full members only: the launch decision's match is ANDed with (full member or not full only)
+from three spare gates beside the input register (an inverter for the full-only bit, an AOI21 for the
+term, an inverter for the readers of the register's QN). The hold feedback of the match register's
+enable mux and the scan chain keep the stored match; its two other readers take the new one.
+
+Change 2, zero-count flag: status bit 5 in a spare flop near the five A0 status bits, set by a lookup
+that finds a valid entry with a zero count, cleared by a write of 1, held over an event in the cycle of
+the clearing write; eight spare gates, a read path through an OAI21 into the read data register of bit 5,
+and the flop inserted into scan chain 7 behind ``entry_key[41]``.
+
+::
+
+    eco: 12 spare cells used, 37 nets rerouted
+    drc_markers 0, antenna_nets 0, wiring_faults 0
+    setup_wns_ps_ss 33.1, hold_wns_ps_ff 8.9 (the flow's timer, as A0's)
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Sign-off frozen (ports, placement, base layers, pins, outline, pin order, clock tree, V6 to V9)
+     - pass, 14 of 14 items, no change
+   * - Sign-off equiv (routed B0 against the patched RTL's synthesis) and rtl (that synthesis against the
+       patched RTL)
+     - pass: 12,264 registers; rtl proves 11,979 next states and rests 285 on 64 random runs of 20,000
+       cycles, as A0's run does
+   * - Sign-off electrical, slack (both modes, SS, TT, FF), routing, structure
+     - pass; setup +34.4 ps, hold at FF +8.3 ps
+   * - Scan shift through the 16 chains of B0's routed netlist (12,264 flops)
+     - pass
+   * - Four-state reset run on B0's routed netlist
+     - pass, 9 control outputs known
+   * - GDS layers against A0's
+     - pass: 11 layers differ, all metal or via from M1 to M6; the test with one more active box is refused
+
+Not done: a whole sign-off run of the B0 configuration (bench with the B0 test, coverage, mutants, DRC,
+LVS, IR, gate-level simulation), and the top's B0 GDS, which would merge this slice. The function checks of
+B0's RTL had passed in an earlier session (``make b0-function``) and were not run again here.
+
+An own equivalence proof of B0's routed netlist against the patched RTL, run as the A0 netlists' own
+proof is, ended undecided twice (about 800 s each: no relation between the registers was found, first with
+A0's synthesis stages as hints and then with those of the patched RTL), while the same proof of A0's routed
+netlist ends in 8 s. It is not kept as a check; B0's equivalence rests on sign-off's equiv and rtl checks
+above.

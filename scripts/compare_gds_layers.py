@@ -1,0 +1,143 @@
+"""Compares two GDS files layer by layer, and fails if a layer other than metal or via differs."""
+
+import argparse
+import re
+import sys
+
+import klayout.db as db
+
+
+def layer_names(tech_file):
+    text = open(tech_file).read()
+    names = {}
+    for name, layer, datatype in re.findall(r"'([\w.]+) : (\d+)/(\d+)'", text):
+        names[(int(layer), int(datatype))] = name
+    if not names:
+        raise SystemExit(f"compare: no layer map in {tech_file}")
+    return names
+
+
+# The kit's layer map names metal layers M<n> and via layers V<n>; those at or above the lowest
+# metal may differ, and every other layer (devices, contacts, V0, boundaries) must not.
+def may_differ(name, lowest_metal):
+    match = re.match(r"^[MV](\d+)(\.|$)", name or "")
+    return match is not None and int(match.group(1)) >= lowest_metal
+
+
+def read_layout(path):
+    layout = db.Layout()
+    layout.read(path)
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        raise SystemExit(f"compare: {path} has {len(tops)} top cells")
+    return layout
+
+
+def layers_of(layout):
+    return {(info.layer, info.datatype): index for index, info in
+            ((layout.layer(info), info) for info in layout.layer_infos())}
+
+
+# Layers on which a cell or anything below it has shapes
+def cell_layers(layout, cell, cache):
+    if cell.cell_index() not in cache:
+        found = set()
+        for key, index in layers_of(layout).items():
+            if not cell.begin_shapes_rec(index).at_end():
+                found.add(key)
+        cache[cell.cell_index()] = found
+    return cache[cell.cell_index()]
+
+
+def instances(cell):
+    placed = []
+    for inst in cell.each_inst():
+        array = (inst.na, inst.nb, str(inst.a), str(inst.b)) if inst.is_regular_array() else ()
+        placed.append((inst.cell.name, str(inst.cplx_trans), array))
+    return sorted(placed)
+
+
+def texts(cell, index):
+    return sorted(str(shape.text) for shape in cell.shapes(index).each(db.Shapes.STexts))
+
+
+def compare(before, after):
+    """Returns {(layer, datatype): [reasons]} for every layer whose shapes differ."""
+    differ = {}
+    keys_before = layers_of(before)
+    keys_after = layers_of(after)
+    cache_before = {}
+    cache_after = {}
+    names = {cell.name for cell in before.each_cell()} | {cell.name for cell in after.each_cell()}
+    for name in sorted(names):
+        cell_before = before.cell(name)
+        cell_after = after.cell(name)
+        if cell_before is None or cell_after is None:
+            present = cell_before or cell_after
+            layout = before if cell_before else after
+            cache = cache_before if cell_before else cache_after
+            for key in cell_layers(layout, present, cache):
+                differ.setdefault(key, []).append(f"cell {name} only in one file")
+            continue
+
+        # Own shapes, compared as merged geometry, and texts
+        for key in set(keys_before) | set(keys_after):
+            region_before = db.Region()
+            region_after = db.Region()
+            text_before = []
+            text_after = []
+            if key in keys_before:
+                region_before = db.Region(cell_before.shapes(keys_before[key]))
+                text_before = texts(cell_before, keys_before[key])
+            if key in keys_after:
+                region_after = db.Region(cell_after.shapes(keys_after[key]))
+                text_after = texts(cell_after, keys_after[key])
+            if not (region_before ^ region_after).is_empty() or text_before != text_after:
+                differ.setdefault(key, []).append(f"shapes of cell {name}")
+
+        # Placed cells: a cell placed in one file only changes every layer that it draws on
+        placed_before = instances(cell_before)
+        placed_after = instances(cell_after)
+        if placed_before != placed_after:
+            changed = set(placed_before).symmetric_difference(placed_after)
+            for child in sorted({entry[0] for entry in changed}):
+                layers = set()
+                if before.cell(child) is not None:
+                    layers |= cell_layers(before, before.cell(child), cache_before)
+                if after.cell(child) is not None:
+                    layers |= cell_layers(after, after.cell(child), cache_after)
+                for key in layers:
+                    differ.setdefault(key, []).append(f"placements of {child} in {name}")
+    return differ
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("before")
+    parser.add_argument("after")
+    parser.add_argument("--tech", required=True, help="the kit's KLayout technology file with its layer map")
+    parser.add_argument("--lowest-metal", type=int, default=1)
+    args = parser.parse_args()
+
+    names = layer_names(args.tech)
+    differ = compare(read_layout(args.before), read_layout(args.after))
+    forbidden = 0
+    for key in sorted(differ):
+        name = names.get(key, "not in the layer map")
+        allowed = may_differ(names.get(key), args.lowest_metal)
+        if not allowed:
+            forbidden += 1
+        reasons = differ[key]
+        more = f" and {len(reasons) - 3} more" if len(reasons) > 3 else ""
+        print(f"gds compare: layer {key[0]}/{key[1]} ({name}) differs"
+              f"{'' if allowed else ' BELOW METAL'}: {'; '.join(reasons[:3])}{more}")
+    if forbidden:
+        print(f"gds compare: FAIL, {forbidden} of {len(differ)} differing layers are not metal or via"
+              f" at or above M{args.lowest_metal}")
+        return 1
+    print(f"gds compare: PASS, {len(differ)} layers differ, all metal or via at or above M{args.lowest_metal}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
