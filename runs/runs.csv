@@ -41,3 +41,8 @@ T11,mcr_slice,adopted at commit 9e71f43,37.1,0.0,7.0,0,0,41023,7395.7,flow hold 
 S10,mcr_slice,whole sign-off run (commit 9e71f43),35.7,0.0,6.8,,0,41023,7395.7,SIGNOFF PASS; 27 checks; IR 0.244%; 64.1 mW
 U6,mcr_top,routed and extracted (SS+FF),5.6,0.0,8.3,0,0,41122,5013.7,new supply grid and T11 slice; no clock-pin buffer on any slice; setup repaired with a 5 ps margin
 U7,mcr_top,routed and extracted (SS+FF),26.8,0.0,8.3,0,0,41122,5014.4,U6 with setup repaired on extracted wires at a 25 ps margin (commit 089c7f3)
+U8,mcr_slice,routed and extracted (SS+FF),33.1,0.0,8.9,0,0,40659,7394.7,A0 with the P_Key full-member and full-only bits kept through synthesis (commit 300c802); flow unchanged from U7's slice
+U8,mcr_top,routed and extracted (SS+FF),27.2,0.0,8.9,0,0,39248,4887.2,on U8's slice views (commit b42944f); SLVT 16.1%; spares 4.02% with the worst point 24.23 um from a spare flop
+S12,mcr_slice,whole sign-off run (commit b42944f),33.3,0.0,8.4,,0,40659,7394.7,SIGNOFF PASS; 27 checks; IR 0.244%; 64.2 mW
+E1,mcr_slice,B0 metal-only ECO on U8 (changes 1 and 2),33.1,0.0,8.9,0,0,40659,7394.7,12 spare cells joined and 37 nets rerouted; no cell moved; GDS differs from A0's on M1 to M6 and V1 to V5 only
+S14,mcr_slice,B0 sign-off subset on E1 (frozen structure electrical slack routing equiv rtl),34.4,0.0,8.3,,,40659,7394.7,7 of 7 checks pass; not a whole run

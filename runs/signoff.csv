@@ -2,15 +2,15 @@ name,figure,value
 mcr_slice,bench_copy_gap_cycles,0
 mcr_slice,bench_cycles,17977
 mcr_slice,bench_egress_gbps,563.3
-mcr_slice,cell_area_um2,7395.7
+mcr_slice,cell_area_um2,7394.74
 mcr_slice,core_area_um2,18719.3
 mcr_slice,die_area_um2,19323.2
 mcr_slice,excepted_endpoints,0
 mcr_slice,exceptions,4
-mcr_slice,hold_slack_ns,0.006845
+mcr_slice,hold_slack_ns,0.008411
 mcr_slice,period_ns,0.909
-mcr_slice,power_mw,64.0922
-mcr_slice,setup_slack_ns,0.035689
-mcr_slice,synth_cells,30323
-mcr_slice,timed_endpoints,51090
-mcr_slice,wire_length_um,312761
+mcr_slice,power_mw,64.1885
+mcr_slice,setup_slack_ns,0.033264
+mcr_slice,synth_cells,30280
+mcr_slice,timed_endpoints,51122
+mcr_slice,wire_length_um,315071
