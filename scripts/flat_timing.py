@@ -44,18 +44,15 @@ def block_instances(netlist, block):
 
 
 def session_plan(args, findings):
-    lefs = os.environ.get("KIT_LEFS", "").split()
     libs = {corner: os.environ.get(f"KIT_LIBS_{corner}", "").split() for corner in args.corners}
-    view = os.environ.get("FLAT_VIEW", "QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -threads 4 -exit")
-    if not lefs:
-        findings.append("missing: KIT_LEFS is not set")
+    timer = os.environ.get("FLAT_TIMER", "sta -no_splash -no_init -threads 4 -exit")
     for corner, files in libs.items():
         if not files:
             findings.append(f"missing: KIT_LIBS_{corner} is not set")
 
     top_out = Path(args.top_out)
     top_netlist = top_out / "layout" / "final.v"
-    needed = [top_netlist] + lefs + [name for files in libs.values() for name in files]
+    needed = [top_netlist] + [name for files in libs.values() for name in files]
     needed += [top_out / "parasitics" / f"{corner}.spef" for corner in args.corners]
     needed += [Path(args.sdc.format(mode=mode)) for mode in args.modes]
     if args.slice_out:
@@ -88,10 +85,10 @@ def session_plan(args, findings):
                 "FLAT_CORNER": corner,
                 "FLAT_MODE": mode,
                 "FLAT_TOP": args.top,
+                "FLAT_BLOCK": args.block,
                 "FLAT_RESULT": str(result),
                 "FLAT_SKEW_LIMIT": str(args.skew_limit),
                 "FLAT_INSTANCES": " ".join(instances),
-                "FLAT_LEFS": " ".join(lefs),
                 "FLAT_LIBS": " ".join(libs[corner]),
                 "FLAT_TOP_NETLIST": str(top_netlist),
                 "FLAT_TOP_SPEF": str(top_out / "parasitics" / f"{corner}.spef"),
@@ -100,7 +97,7 @@ def session_plan(args, findings):
             if args.slice_out:
                 environment["FLAT_BLOCK_NETLIST"] = str(Path(args.slice_out) / "layout" / "final.v")
                 environment["FLAT_BLOCK_SPEF"] = str(Path(args.slice_out) / "parasitics" / f"{corner}.spef")
-            command = f"{view} scripts/flat_timing.tcl"
+            command = f"{timer} scripts/flat_timing.tcl"
             sessions.append((mode, corner, command, environment, folder, len(instances)))
     return sessions
 

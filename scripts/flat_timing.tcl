@@ -7,10 +7,9 @@ set skew_limit $env(FLAT_SKEW_LIMIT)
 set blocks $env(FLAT_INSTANCES)
 
 # KIT AND NETLISTS
-# Only this corner's Liberty is read, so every cell and SRAM is timed at one corner.
-foreach lef $env(FLAT_LEFS) {
-    read_lef $lef
-}
+# Only this corner's Liberty is read, so every cell and SRAM is timed at one corner. The timer links
+# the hierarchy itself; the place-and-route shell's hierarchical link joined the two levels' wires of
+# a net that crosses into a block only in part (4,602 drivers), and timed those nets without them.
 foreach lib $env(FLAT_LIBS) {
     read_liberty $lib
 }
@@ -18,12 +17,69 @@ if {[llength $blocks]} {
     read_verilog $env(FLAT_BLOCK_NETLIST)
 }
 read_verilog $env(FLAT_TOP_NETLIST)
-link_design -hier $design
+link_design $design
 
 # PARASITICS
 read_spef $env(FLAT_TOP_SPEF)
 foreach block $blocks {
     read_spef -path $block $env(FLAT_BLOCK_SPEF)
+}
+
+# Every driver whose net has a load must have its wires: a driver with none, or with a net that
+# is only partly annotated, stops the session. Drivers of unloaded nets (spare cells, a full
+# adder's unused carry, unread inputs) are counted but pass.
+report_parasitic_annotation -report_unannotated > $report_dir/annotation.rpt
+set annotation_lines [split [read [set stream [open $report_dir/annotation.rpt]]] \n]
+close $stream
+set section ""
+set unannotated 0
+set unannotated_loaded {}
+set partial {}
+foreach line $annotation_lines {
+    set name [string trim $line]
+    if {[regexp {^Found (\d+) unannotated drivers} $name -> count]} {
+        set section none
+        set unannotated $count
+        continue
+    }
+    if {[regexp {^Found (\d+) partially unannotated drivers} $name -> count]} {
+        set section partial
+        continue
+    }
+    if {$name eq ""} {
+        continue
+    }
+    if {$section eq "partial"} {
+        lappend partial $name
+        continue
+    }
+    if {$section ne "none"} {
+        error "flat: unparsed annotation line '$line'"
+    }
+    set object [get_pins -quiet $name]
+    if {$object eq ""} {
+        set object [get_ports -quiet $name]
+    }
+    if {$object eq ""} {
+        error "flat: unannotated driver $name is neither a pin nor a port"
+    }
+    set net [get_nets -quiet -of_objects $object]
+    if {$net eq "" || $net eq "NULL"} {
+        continue
+    }
+    set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+        [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    if {[llength $loads] > 0} {
+        lappend unannotated_loaded $name
+    }
+}
+if {$section eq ""} {
+    error "flat: no annotation count in $report_dir/annotation.rpt"
+}
+if {[llength $partial] > 0 || [llength $unannotated_loaded] > 0} {
+    error "flat: drivers without their wires: [llength $partial] partly annotated\
+ ([join [lrange $partial 0 4] {, }]), [llength $unannotated_loaded] loaded without any\
+ ([join [lrange $unannotated_loaded 0 4] {, }])"
 }
 
 # CONSTRAINTS
@@ -48,6 +104,7 @@ puts $result "design = $design"
 puts $result "mode = $mode"
 puts $result "corner = $corner"
 puts $result "blocks = [llength $blocks]"
+puts $result "unannotated_unloaded = $unannotated"
 
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance} -digits 1 > $report_dir/setup.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew capacitance} -digits 1 > $report_dir/hold.rpt
@@ -109,14 +166,7 @@ summarize min hold
 # REGISTERS AND THEIR CLOCK ARRIVAL
 # Macros and clock gates are no sinks of the register tree and are left out, as in the port budgets.
 # The arrival of a register is the rising clock at its clock pin, midway between early and late.
-set macros {}
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        if {[$master isBlock]} {
-            lappend macros [$master getName]
-        }
-    }
-}
+set macros [lsort -unique [concat [lmap cell $srams {get_property $cell name}] $env(FLAT_BLOCK)]]
 set registers [dict create]
 foreach pin [all_registers -clock_pins] {
     set name [get_full_name $pin]
@@ -161,7 +211,7 @@ proc registers_in {points} {
 # PORT REGISTERS OF EACH BLOCK
 # Every top net that reaches a block pin is traced to the first registers on both sides, through
 # the arcs that this mode's case analysis leaves enabled. Clock nets and constant nets are skipped.
-sta::find_logic_constants
+# The case analysis settles constants when the first value is read.
 set boundary [dict create]
 foreach net [get_nets *] {
     set net_name [get_full_name $net]
