@@ -136,8 +136,11 @@ the plan now carries the fix.
        is on a packet with 0xFFFF, so a gate-only B0 change would see the wrong P_Key and send a copy that
        must be dropped.
      - A0 carries the packet's P_Key bit 15 beside bit 36 to the launch decision's input register, and keeps
-       both through synthesis.
-     - RTL carries both bits to the launch register; the B0 change is not built yet.
+       both through synthesis. Until commit 300c802 the RTL only carried them: synthesis removed both bits,
+       which nothing in A0 reads, with the registers behind them, so the A0 netlists of runs S5 to S10
+       lacked them. They now carry keep.
+     - The A0 netlist of run U8 holds both registers; B0's ECO (run E1) builds the drop term on them from
+       spare gates, and sign-off's equiv and rtl checks of the B0 configuration pass on it (run S14).
    * - DR-17
      - high
      - The group tables are SRAM and start with random contents. A random 34-bit word decodes as clean or

@@ -596,3 +596,10 @@ report, review or test of these runs called for an RTL change, and line and bran
 failing test, stated in its commit. Revision B0 changes the RTL only through the patch in ``eco/``, which
 make applies to a copy.
 
+RTL changes after the freeze:
+
+- Commit 300c802 puts keep on the launch decision's copies of the P_Key's full-member bit and the copy's
+  full-only bit. Reason: the A0 netlist lacked both (synthesis removes registers that nothing reads), so
+  revision B0's drop term had nothing to read (design review, DR-16). The change adds ten registers and
+  no logic; the slice signs off with it (run S12).
+

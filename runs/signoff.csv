@@ -14,3 +14,19 @@ mcr_slice,setup_slack_ns,0.033264
 mcr_slice,synth_cells,30280
 mcr_slice,timed_endpoints,51122
 mcr_slice,wire_length_um,315071
+mcr_top,bench_copy_gap_cycles,0
+mcr_top,bench_cycles,17977
+mcr_top,bench_egress_gbps,563.3
+mcr_top,cell_area_um2,4887.16
+mcr_top,core_area_um2,193813
+mcr_top,die_area_um2,196377
+mcr_top,excepted_endpoints,371
+mcr_top,exceptions,17
+mcr_top,hold_slack_ns,0.008812
+mcr_top,max_delays_ns,0.909
+mcr_top,period_ns,0.909
+mcr_top,power_mw,524.209
+mcr_top,setup_slack_ns,0.034595
+mcr_top,synth_cells,22454
+mcr_top,timed_endpoints,35375
+mcr_top,wire_length_um,528867
