@@ -5,7 +5,7 @@ B0_DIR   := build/eco/b0
 B0_PATCH ?= eco/b0.patch
 B0_OUT   := build/signoff-b0
 
-.PHONY: b0-sources b0-function b0-synth b0-layout b0-gds-compare test-b0-gds-compare b0-scan-sim b0-xcheck
+.PHONY: b0-sources b0-function b0-synth b0-layout b0-gds-compare test-b0-gds-compare b0-scan-sim b0-xcheck b0-top-gds b0-top-gds-compare
 
 # The patch is made against the frozen A0 sources, so a hunk that only fits at an offset or with
 # fuzz means that those sources have changed, and the copy is refused. Only the copied sources are
@@ -131,3 +131,28 @@ b0-xcheck: $(B0_LAYOUT_DIR)/final.odb $(CELL_MODELS)
 	@$(call gate_sim,mcr_slice,$(B0_LAYOUT_DIR)/final.v,xcheck_tb,$(B0_CHECKS)/xcheck) \
 	    || { grep -E 'ERROR|error' $(B0_CHECKS)/xcheck/sim.log | head -20; exit 1; }
 	@grep 'x check: PASS' $(B0_CHECKS)/xcheck/sim.log || { echo "FAIL: the reset run of B0 did not finish"; exit 1; }
+
+# THE TOP WITH B0'S SLICE
+# B0's slice keeps A0's outline, pins and abstract (sign-off's frozen check), so the top's routed
+# DEF stands, and B0's top GDS is A0's top streamed with B0's slice GDS. It may differ from A0's top
+# GDS only on metal and via layers from M1 up, inside the slice.
+B0_TOP_DIR := $(B0_DIR)/mcr_top
+
+$(B0_TOP_DIR)/final.gds: $(B0_LAYOUT_DIR)/final.gds $(KIT_GDS) $(KIT_DIR)/KLayout/asap7.lyt
+	@test -f $(mcr_top_DIR)/final.def || { echo "no A0 top layout $(mcr_top_DIR)/final.def"; exit 1; }
+	@mkdir -p $(@D)
+	@echo "GDS of B0's mcr_top"
+	@sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(KIT_LEFS) $(mcr_top_BLOCK_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' \
+	    $(KIT_DIR)/KLayout/asap7.lyt > $(@D)/asap7.lyt
+	@GDS_ALLOW_EMPTY='$(GDS_EMPTY_CELLS)' $(STREAM) -rd design_name=mcr_top -rd in_def=$(abspath $(mcr_top_DIR)/final.def) \
+	    -rd in_files="$(KIT_GDS) $(B0_LAYOUT_DIR)/final.gds" -rd seal_file= -rd layer_map= -rd out_file=$@ \
+	    -rd tech_file=$(@D)/asap7.lyt -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 \
+	    || { rm -f $@; tail -20 $(@D)/gds.log; exit 1; }
+	@grep -E "ERROR|WARNING" $(@D)/gds.log | sort | uniq -c | head -5
+
+b0-top-gds: $(B0_TOP_DIR)/final.gds
+
+b0-top-gds-compare: $(B0_TOP_DIR)/final.gds
+	@$(B0_PYTHON) scripts/compare_gds_layers.py $(mcr_top_DIR)/final.gds $< --tech $(KIT_DIR)/KLayout/asap7.lyt \
+	    > $(B0_DIR)/top_gds_compare.log 2>&1 || { cat $(B0_DIR)/top_gds_compare.log; exit 1; }
+	@cat $(B0_DIR)/top_gds_compare.log
