@@ -5,7 +5,7 @@ B0_DIR   := build/eco/b0
 B0_PATCH ?= eco/b0.patch
 B0_OUT   := build/signoff-b0
 
-.PHONY: b0-sources b0-function b0-synth b0-layout b0-gds-compare test-b0-gds-compare b0-scan-sim b0-xcheck b0-top-gds b0-top-gds-compare
+.PHONY: b0-sources b0-function b0-synth b0-layout b0-gds-compare test-b0-gds-compare b0-scan-sim b0-xcheck b0-top-gds b0-top-gds-compare b0-top-scan-sim b0-top-xcheck
 
 # The patch is made against the frozen A0 sources, so a hunk that only fits at an offset or with
 # fuzz means that those sources have changed, and the copy is refused. Only the copied sources are
@@ -156,3 +156,28 @@ b0-top-gds-compare: $(B0_TOP_DIR)/final.gds
 	@$(B0_PYTHON) scripts/compare_gds_layers.py $(mcr_top_DIR)/final.gds $< --tech $(KIT_DIR)/KLayout/asap7.lyt \
 	    > $(B0_DIR)/top_gds_compare.log 2>&1 || { cat $(B0_DIR)/top_gds_compare.log; exit 1; }
 	@cat $(B0_DIR)/top_gds_compare.log
+
+# The top's scan shift and reset run with B0's slice netlist in each of the eight places: the top's
+# chains are traced again through B0's slice chains, one flop longer in chain 7.
+b0top_SIM_DEFINES := +define+LEVEL_TOP
+b0top_SIM_BLOCKS  := $(B0_LAYOUT_DIR)/final.v
+
+$(B0_CHECKS)/top_scan/expect.svh: $(B0_CHECKS)/scan/expect.svh scripts/scan_chains.py
+	@test -f $(mcr_top_DIR)/final.v || { echo "no A0 top netlist $(mcr_top_DIR)/final.v"; exit 1; }
+	@mkdir -p $(@D)
+	@python3 scripts/scan_chains.py $(mcr_top_DIR)/final.v $@ --chains $(mcr_top_CHAINS) --json $(@D)/chains.json \
+	    --block mcr_slice=$(B0_CHECKS)/scan/chains.json > $(@D)/chains.log || { cat $(@D)/chains.log; rm -f $@; exit 1; }
+	@tail -1 $(@D)/chains.log
+
+b0-top-scan-sim: $(B0_CHECKS)/top_scan/expect.svh $(CELL_MODELS)
+	@$(call gate_sim,b0top,$(mcr_top_DIR)/final.v,scan_shift_tb,$(B0_CHECKS)/top_scan) \
+	    || { grep -E 'FAIL|ERROR|error' $(B0_CHECKS)/top_scan/sim.log | head -20; exit 1; }
+	@grep -q 'scan shift: PASS' $(B0_CHECKS)/top_scan/sim.log || { echo "FAIL: the top's scan shift with B0 did not finish"; exit 1; }
+	@grep '^scan shift' $(B0_CHECKS)/top_scan/sim.log
+
+b0-top-xcheck: $(B0_LAYOUT_DIR)/final.odb $(CELL_MODELS)
+	@test -f $(mcr_top_DIR)/final.v || { echo "no A0 top netlist $(mcr_top_DIR)/final.v"; exit 1; }
+	@mkdir -p $(B0_CHECKS)/top_xcheck
+	@$(call gate_sim,b0top,$(mcr_top_DIR)/final.v,xcheck_tb,$(B0_CHECKS)/top_xcheck) \
+	    || { grep -E 'ERROR|error' $(B0_CHECKS)/top_xcheck/sim.log | head -20; exit 1; }
+	@grep 'x check: PASS' $(B0_CHECKS)/top_xcheck/sim.log || { echo "FAIL: the top's reset run with B0 did not finish"; exit 1; }

@@ -49,8 +49,16 @@ Checks
    * - GDS layers against A0's
      - pass: 11 layers differ, all metal or via from M1 to M6; the test with one more active box is refused
 
-Not done: a whole sign-off run of the B0 configuration (bench with the B0 test, coverage, mutants, DRC,
-LVS, IR, gate-level simulation), and the top's B0 GDS, which would merge this slice. The function checks of
+The top's GDS with this slice (``make b0-top-gds``, at commit 013bb23, on the top of run U8, whose DEF
+stands because the slice's abstract is unchanged) differs from A0's top GDS on the same 11 layers, all
+inside the slice cell (``make b0-top-gds-compare``). No sign-off run judges that top GDS. The top's
+routed netlist with B0's slice netlist in its eight places passes the scan shift through its 19 chains
+(``make b0-top-scan-sim``; top chain 9 is 6,144 flops long, eight more than with A0's slices, and A0's
+expectation fails on it there) and the four-state reset run with 27 control outputs known
+(``make b0-top-xcheck``).
+
+Not done here: a whole sign-off run of the B0 configuration (bench with the B0 test, coverage, mutants,
+DRC, LVS, IR, gate-level simulation). The function checks of
 B0's RTL had passed in an earlier session (``make b0-function``) and were not run again here.
 
 An own equivalence proof of B0's routed netlist against the patched RTL, run as the A0 netlists' own
