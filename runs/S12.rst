@@ -39,6 +39,7 @@ keep, the ten registers stay. ``record`` replaced S10's figures in ``runs/signof
      - 30,323; 41,023; 7,396 um2
      - 30,280; 40,659; 7,395 um2
 
-The only uncovered lines are the two of ``mcr_slice_regs`` that the coverage check names (a branch of the
+DRC ran on 41 of the slice's 204 windows (the command's sample), with the SRAMs as their LEF pins; the
+33,918 markers in 11 rules that stock blocks break too are not judged. The only uncovered lines are the two of ``mcr_slice_regs`` that the coverage check names (a branch of the
 register port's decode). The SRAM views are typical-only, so the timing through them, the power and the IR
 drop are estimates.

@@ -29,7 +29,9 @@ pending list. ``record`` added the top's figures to ``runs/signoff.csv``.
    * - Mutants caught (all / control)
      - 96.7% / 90%
    * - DRC
-     - 258 rules of the deck, no marker counted against the top
+     - 258 rules of the deck on 400 of the die's 2,000 windows (the command's sample; another seed draws
+       others); no judged marker. 754,438 markers lie in 15 rules that stock blocks break too, which the
+       command does not judge
    * - Cells of the top (slices not counted); cell area
      - 39,248; 4,887 um2
    * - Exceptions; excepted endpoints

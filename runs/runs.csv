@@ -49,3 +49,4 @@ S14,mcr_slice,B0 sign-off subset on E1 (frozen structure electrical slack routin
 F1,mcr_top,flat timing on S12 and S13 (hierarchical link in the open shell),37.9,0.0,-8.7,,,,,not taken: 4602 cross-boundary drivers partly annotated; 30 hold misses at FF on sb_rd_data into slice 4 were timed without the wires
 F2,mcr_top,flat timing on S12 and S13 (OpenSTA),35.9,0.0,8.7,,,,,PASS at SS and FF in both modes; worst skew +25.2 ps (slice 4 against its neighbours at SS)
 S13,mcr_top,whole sign-off run (commit b42944f),34.6,0.0,8.8,,0,39248,4887.2,SIGNOFF PASS; 29 checks; IR 1.36% VDD / 1.29% VSS from the bumps; 524.2 mW with the slices
+M1,mcr_top,make signoff from a clean checkout (commit f5f06b2),34.6,0.0,8.8,,0,39248,4887.2,both levels SIGNOFF PASS and every own check passes; figures equal to S12 S13 and F2
