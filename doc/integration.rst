@@ -6,8 +6,7 @@ hardened ``mcr_slice`` each (``u_slice_0`` to ``u_slice_7``, west to east). It t
 multicast packet from ingress, re-reads the packet from the shared buffer once for every copy, and streams
 the copies to the port MACs. What is seen at its ports and registers is defined in the Crinoline-MCR
 interface specification, and the derivations behind the floorplan and budgets are in the Crinoline-MCR plan.
-The slice signs off (run S5), and both levels are routed; the state of the top's sign-off is given in the
-README, with the run behind each figure.
+Both levels sign off (runs S12 and S13), and the README gives the run behind each figure.
 
 Deliverables
 ------------
@@ -116,7 +115,7 @@ new IR analysis.
 The static drop limit is 3% per rail. Because the drops of the two levels add, it is shared as 0.5% in
 the slice, from its M6 supply pins to its cells, and 2.5% in the top, from the bumps to the slice pins and
 the band's cells. The SRAM power is an estimate, 4 mW per 256x34 and 6 mW per 256x64, and the SRAMs alone
-draw about 1.45 W/mm2 over a slice. The slice's drop is 0.244% (run S5); the top's is in the README.
+draw about 1.45 W/mm2 over a slice. The slice's drop is 0.244% (run S12) and the top's 1.36% from the bump points (run S13).
 
 Clocks, modes and resets
 ------------------------

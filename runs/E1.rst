@@ -57,8 +57,16 @@ routed netlist with B0's slice netlist in its eight places passes the scan shift
 expectation fails on it there) and the four-state reset run with 27 control outputs known
 (``make b0-top-xcheck``).
 
-Not done here: a whole sign-off run of the B0 configuration (bench with the B0 test, coverage, mutants,
-DRC, LVS, IR, gate-level simulation). The function checks of
+Whole runs of the B0 configuration followed (``signoff run signoff/mcr_slice_b0.toml -j 8``): run S15
+passed 28 checks, among them the bench with the B0 test, coverage, mutants, gate-level simulation, DRC,
+LVS, IR and the frozen check, and failed only ``record``, since ``runs/signoff.csv`` had no row for
+``mcr_slice-b0`` yet; run S16 is the same with ``--record``, which writes that row::
+
+    SIGNOFF PASS mcr_slice-b0: 28 passed; not applicable: antenna, rebuilt, levels, goals, faults, record
+
+B0's whole run gives the figures of A0's run S12 but setup +34.4 ps and hold +8.3 ps (FF), 30,384
+synthesized cells (the patched RTL) and 51,126 timed endpoints; IR 0.240% / 0.244%, 64.2 mW, coverage
+99.7% / 99.6%, mutants 28 of 30 and 20 of 20. The function checks of
 B0's RTL had passed in an earlier session (``make b0-function``) and were not run again here.
 
 An own equivalence proof of B0's routed netlist against the patched RTL, run as the A0 netlists' own

@@ -50,3 +50,5 @@ F1,mcr_top,flat timing on S12 and S13 (hierarchical link in the open shell),37.9
 F2,mcr_top,flat timing on S12 and S13 (OpenSTA),35.9,0.0,8.7,,,,,PASS at SS and FF in both modes; worst skew +25.2 ps (slice 4 against its neighbours at SS)
 S13,mcr_top,whole sign-off run (commit b42944f),34.6,0.0,8.8,,0,39248,4887.2,SIGNOFF PASS; 29 checks; IR 1.36% VDD / 1.29% VSS from the bumps; 524.2 mW with the slices
 M1,mcr_top,make signoff from a clean checkout (commit f5f06b2),34.6,0.0,8.8,,0,39248,4887.2,both levels SIGNOFF PASS and every own check passes; figures equal to S12 S13 and F2
+S15,mcr_slice,B0 whole sign-off run on E1,34.4,0.0,8.3,,0,40659,7394.7,28 checks pass; record fails: runs/signoff.csv had no row for mcr_slice-b0
+S16,mcr_slice,B0 whole sign-off run on E1 with --record,34.4,0.0,8.3,,0,40659,7394.7,SIGNOFF PASS mcr_slice-b0; 28 checks

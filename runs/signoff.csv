@@ -14,6 +14,21 @@ mcr_slice,setup_slack_ns,0.033264
 mcr_slice,synth_cells,30280
 mcr_slice,timed_endpoints,51122
 mcr_slice,wire_length_um,315071
+mcr_slice-b0,bench_copy_gap_cycles,0
+mcr_slice-b0,bench_cycles,17977
+mcr_slice-b0,bench_egress_gbps,563.3
+mcr_slice-b0,cell_area_um2,7394.74
+mcr_slice-b0,core_area_um2,18719.3
+mcr_slice-b0,die_area_um2,19323.2
+mcr_slice-b0,excepted_endpoints,0
+mcr_slice-b0,exceptions,4
+mcr_slice-b0,hold_slack_ns,0.008255
+mcr_slice-b0,period_ns,0.909
+mcr_slice-b0,power_mw,64.189
+mcr_slice-b0,setup_slack_ns,0.034413
+mcr_slice-b0,synth_cells,30384
+mcr_slice-b0,timed_endpoints,51126
+mcr_slice-b0,wire_length_um,315326
 mcr_top,bench_copy_gap_cycles,0
 mcr_top,bench_cycles,17977
 mcr_top,bench_egress_gbps,563.3
