@@ -66,8 +66,9 @@ LVS, IR and the frozen check, and failed only ``record``, since ``runs/signoff.c
 
 B0's whole run gives the figures of A0's run S12 but setup +34.4 ps and hold +8.3 ps (FF), 30,384
 synthesized cells (the patched RTL) and 51,126 timed endpoints; IR 0.240% / 0.244%, 64.2 mW, coverage
-99.7% / 99.6%, mutants 28 of 30 and 20 of 20. The function checks of
-B0's RTL had passed in an earlier session (``make b0-function``) and were not run again here.
+99.7% / 99.6%, mutants 28 of 30 and 20 of 20. The top's function checks of B0 (``make b0-function``)
+passed on B0's sources before commit 300c802, whose regenerated patch gives the same patched tree, and
+were not run again.
 
 An own equivalence proof of B0's routed netlist against the patched RTL, run as the A0 netlists' own
 proof is, ended undecided twice (about 800 s each: no relation between the registers was found, first with
