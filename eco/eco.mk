@@ -5,7 +5,7 @@ B0_DIR   := build/eco/b0
 B0_PATCH ?= eco/b0.patch
 B0_OUT   := build/signoff-b0
 
-.PHONY: b0-sources b0-function b0-synth b0-layout b0-gds-compare test-b0-gds-compare b0-scan-sim b0-xcheck b0-top-gds b0-top-gds-compare b0-top-scan-sim b0-top-xcheck
+.PHONY: b0-sources b0-function b0-synth b0-layout b0-views b0-top b0-top-views b0-top-unchanged test-b0-top-unchanged b0-gds-compare test-b0-gds-compare b0-scan-sim b0-xcheck b0-top-gds b0-top-gds-compare b0-top-scan-sim b0-top-xcheck
 
 # The patch is made against the frozen A0 sources, so a hunk that only fits at an offset or with
 # fuzz means that those sources have changed, and the copy is refused. Only the copied sources are
@@ -82,6 +82,21 @@ $(B0_LAYOUT_DIR)/final.gds: $(B0_LAYOUT_DIR)/final.odb $(KIT_GDS) $(KIT_DIR)/KLa
 
 b0-layout: $(B0_LAYOUT_DIR)/final.gds
 
+# VIEWS OF B0'S SLICE
+# Written from B0's routed slice by A0's script, each corner in a session of its own.
+B0_SLICE_VIEWS := $(B0_LAYOUT_DIR)/views/mcr_slice.lef $(foreach corner,$(VIEW_CORNERS),$(B0_LAYOUT_DIR)/views/mcr_slice_$(corner).lib)
+
+$(B0_SLICE_VIEWS) &: $(B0_LAYOUT_DIR)/final.odb flow/lib/views.tcl
+	@mkdir -p $(B0_LAYOUT_DIR)/views
+	@for corner in $(VIEW_CORNERS); do \
+	    echo "timing view of B0's mcr_slice at $$corner"; \
+	    FLOW_VIEW_CORNER=$$corner $(B0_LAYOUT_ENV) $(PLACE_ROUTE) -threads $(STAGE_THREADS) \
+	        -log $(B0_LAYOUT_DIR)/views_$$corner.log flow/lib/views.tcl > /dev/null \
+	        || { tail -20 $(B0_LAYOUT_DIR)/views_$$corner.log; exit 1; }; \
+	done
+
+b0-views: $(B0_SLICE_VIEWS)
+
 # GDS AGAINST A0
 # Layer by layer, B0's GDS may differ from A0's only on metal and via layers from M1 up.
 B0_PYTHON    := $(or $(PYTHON_EXE),python3)
@@ -134,17 +149,29 @@ b0-xcheck: $(B0_LAYOUT_DIR)/final.odb $(CELL_MODELS)
 
 # THE TOP WITH B0'S SLICE
 # B0's slice keeps A0's outline, pins and abstract (sign-off's frozen check), so the top's routed
-# DEF stands, and B0's top GDS is A0's top streamed with B0's slice GDS. It may differ from A0's top
-# GDS only on metal and via layers from M1 up, inside the slice.
-B0_TOP_DIR := $(B0_DIR)/mcr_top
+# database stands. B0's top is a copy of A0's, streamed with B0's slice GDS and timed through B0's
+# slice views. Its GDS may differ from A0's top GDS only on metal and via layers from M1 up, inside
+# the slice. A copy is replaced only when A0's file has changed.
+B0_TOP_DIR   := $(B0_DIR)/mcr_top
+B0_TOP_FILES := final.def final.v final.odb final.spef
+B0_TOP_STAMP := $(B0_TOP_DIR)/copies.stamp
 
-$(B0_TOP_DIR)/final.gds: $(B0_LAYOUT_DIR)/final.gds $(KIT_GDS) $(KIT_DIR)/KLayout/asap7.lyt
-	@test -f $(mcr_top_DIR)/final.def || { echo "no A0 top layout $(mcr_top_DIR)/final.def"; exit 1; }
-	@mkdir -p $(@D)
+$(B0_TOP_STAMP): FORCE
+	@mkdir -p $(B0_TOP_DIR)
+	@for file in $(B0_TOP_FILES); do \
+	    test -f $(mcr_top_DIR)/$$file || { echo "no A0 top file $(mcr_top_DIR)/$$file"; exit 1; }; \
+	    cmp -s $(mcr_top_DIR)/$$file $(B0_TOP_DIR)/$$file || { cp $(mcr_top_DIR)/$$file $(B0_TOP_DIR)/$$file; echo "copied: $(B0_TOP_DIR)/$$file"; }; \
+	done
+	@sha256sum $(addprefix $(B0_TOP_DIR)/,$(B0_TOP_FILES)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+b0-top: $(B0_TOP_STAMP)
+
+$(B0_TOP_DIR)/final.gds: $(B0_TOP_STAMP) $(B0_LAYOUT_DIR)/final.gds $(KIT_GDS) $(KIT_DIR)/KLayout/asap7.lyt
 	@echo "GDS of B0's mcr_top"
-	@sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(KIT_LEFS) $(mcr_top_BLOCK_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' \
+	@sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(KIT_LEFS) $(B0_LAYOUT_DIR)/views/mcr_slice.lef,<lef-files>$(abspath $(lef))</lef-files>)|' \
 	    $(KIT_DIR)/KLayout/asap7.lyt > $(@D)/asap7.lyt
-	@GDS_ALLOW_EMPTY='$(GDS_EMPTY_CELLS)' $(STREAM) -rd design_name=mcr_top -rd in_def=$(abspath $(mcr_top_DIR)/final.def) \
+	@GDS_ALLOW_EMPTY='$(GDS_EMPTY_CELLS)' $(STREAM) -rd design_name=mcr_top -rd in_def=$(abspath $(B0_TOP_DIR)/final.def) \
 	    -rd in_files="$(KIT_GDS) $(B0_LAYOUT_DIR)/final.gds" -rd seal_file= -rd layer_map= -rd out_file=$@ \
 	    -rd tech_file=$(@D)/asap7.lyt -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 \
 	    || { rm -f $@; tail -20 $(@D)/gds.log; exit 1; }
@@ -152,32 +179,91 @@ $(B0_TOP_DIR)/final.gds: $(B0_LAYOUT_DIR)/final.gds $(KIT_GDS) $(KIT_DIR)/KLayou
 
 b0-top-gds: $(B0_TOP_DIR)/final.gds
 
+# The top's views, as A0's, each corner with B0's slice view of the same corner.
+B0_TOP_VIEWS := $(B0_TOP_DIR)/views/mcr_top.lef $(foreach corner,$(VIEW_CORNERS),$(B0_TOP_DIR)/views/mcr_top_$(corner).lib)
+
+$(B0_TOP_VIEWS) &: $(B0_TOP_STAMP) $(B0_SLICE_VIEWS) flow/lib/views.tcl
+	@mkdir -p $(B0_TOP_DIR)/views
+	@for corner in $(VIEW_CORNERS); do \
+	    echo "timing view of B0's mcr_top at $$corner"; \
+	    FLOW_LEVEL=mcr_top FLOW_BUILD=$(B0_TOP_DIR) FLOW_SDC=$(mcr_top_SDC) FLOW_VIEW_CORNER=$$corner \
+	    FLOW_BLOCK_LIBS_SS=$(B0_LAYOUT_DIR)/views/mcr_slice_ss.lib FLOW_BLOCK_LIBS_FF=$(B0_LAYOUT_DIR)/views/mcr_slice_ff.lib \
+	    FLOW_BLOCK_LIBS_TT=$(B0_LAYOUT_DIR)/views/mcr_slice_tt.lib \
+	    $(PLACE_ROUTE) -threads $(STAGE_THREADS) -log $(B0_TOP_DIR)/views_$$corner.log flow/lib/views.tcl > /dev/null \
+	        || { tail -20 $(B0_TOP_DIR)/views_$$corner.log; exit 1; }; \
+	done
+
+b0-top-views: $(B0_TOP_VIEWS)
+
 b0-top-gds-compare: $(B0_TOP_DIR)/final.gds
 	@$(B0_PYTHON) scripts/compare_gds_layers.py $(mcr_top_DIR)/final.gds $< --tech $(KIT_DIR)/KLayout/asap7.lyt \
-	    > $(B0_DIR)/top_gds_compare.log 2>&1 || { cat $(B0_DIR)/top_gds_compare.log; exit 1; }
+	    --only-in mcr_slice > $(B0_DIR)/top_gds_compare.log 2>&1 || { cat $(B0_DIR)/top_gds_compare.log; exit 1; }
 	@cat $(B0_DIR)/top_gds_compare.log
+
+# Sign-off's frozen check can't judge B0's top, whose DEF is A0's byte for byte, so this stands in:
+# the top's DEF and netlist equal A0's, and its GDS differs from A0's only inside the slice.
+b0-top-unchanged: $(B0_TOP_STAMP) b0-top-gds-compare
+	@for file in final.def final.v; do \
+	    cmp $(mcr_top_DIR)/$$file $(B0_TOP_DIR)/$$file || { echo "FAIL: B0's top $$file differs from A0's"; exit 1; }; \
+	done
+	@echo "b0 top unchanged: DEF and netlist equal to A0's; GDS differs only inside mcr_slice"
+
+# The comparison must refuse B0's top GDS with one more M7 box in the top cell, outside every slice.
+B0_BAD_TOP_GDS := $(B0_DIR)/bad/top_m7_box.gds
+
+test-b0-top-unchanged: $(B0_TOP_DIR)/final.gds
+	@mkdir -p $(dir $(B0_BAD_TOP_GDS))
+	@$(B0_PYTHON) -c "import klayout.db as db; layout = db.Layout(); layout.read('$<'); \
+	    layout.top_cell().shapes(layout.layer(70, 0)).insert(db.Box(1000, 1000, 2000, 1080)); \
+	    layout.write('$(B0_BAD_TOP_GDS)')"
+	@if $(B0_PYTHON) scripts/compare_gds_layers.py $(mcr_top_DIR)/final.gds $(B0_BAD_TOP_GDS) --tech $(KIT_DIR)/KLayout/asap7.lyt \
+	    --only-in mcr_slice > $(B0_DIR)/bad/top_gds_compare.log 2>&1; then \
+	    cat $(B0_DIR)/bad/top_gds_compare.log; echo "FAIL: an M7 box in the top cell passed the comparison"; exit 1; \
+	fi
+	@grep -q 'layer 70/0 (M7) differs OUTSIDE mcr_slice' $(B0_DIR)/bad/top_gds_compare.log \
+	    || { cat $(B0_DIR)/bad/top_gds_compare.log; echo "FAIL: the comparison failed without naming M7 outside the slice"; exit 1; }
+	@grep 'OUTSIDE' $(B0_DIR)/bad/top_gds_compare.log
+	@echo "ok: $(B0_BAD_TOP_GDS) refused"
 
 # The top's scan shift and reset run with B0's slice netlist in each of the eight places: the top's
 # chains are traced again through B0's slice chains, one flop longer in chain 7.
 b0top_SIM_DEFINES := +define+LEVEL_TOP
 b0top_SIM_BLOCKS  := $(B0_LAYOUT_DIR)/final.v
 
-$(B0_CHECKS)/top_scan/expect.svh: $(B0_CHECKS)/scan/expect.svh scripts/scan_chains.py
-	@test -f $(mcr_top_DIR)/final.v || { echo "no A0 top netlist $(mcr_top_DIR)/final.v"; exit 1; }
+$(B0_CHECKS)/top_scan/expect.svh: $(B0_CHECKS)/scan/expect.svh $(B0_TOP_STAMP) scripts/scan_chains.py
 	@mkdir -p $(@D)
-	@python3 scripts/scan_chains.py $(mcr_top_DIR)/final.v $@ --chains $(mcr_top_CHAINS) --json $(@D)/chains.json \
+	@python3 scripts/scan_chains.py $(B0_TOP_DIR)/final.v $@ --chains $(mcr_top_CHAINS) --json $(@D)/chains.json \
 	    --block mcr_slice=$(B0_CHECKS)/scan/chains.json > $(@D)/chains.log || { cat $(@D)/chains.log; rm -f $@; exit 1; }
 	@tail -1 $(@D)/chains.log
 
 b0-top-scan-sim: $(B0_CHECKS)/top_scan/expect.svh $(CELL_MODELS)
-	@$(call gate_sim,b0top,$(mcr_top_DIR)/final.v,scan_shift_tb,$(B0_CHECKS)/top_scan) \
+	@$(call gate_sim,b0top,$(B0_TOP_DIR)/final.v,scan_shift_tb,$(B0_CHECKS)/top_scan) \
 	    || { grep -E 'FAIL|ERROR|error' $(B0_CHECKS)/top_scan/sim.log | head -20; exit 1; }
 	@grep -q 'scan shift: PASS' $(B0_CHECKS)/top_scan/sim.log || { echo "FAIL: the top's scan shift with B0 did not finish"; exit 1; }
 	@grep '^scan shift' $(B0_CHECKS)/top_scan/sim.log
 
-b0-top-xcheck: $(B0_LAYOUT_DIR)/final.odb $(CELL_MODELS)
-	@test -f $(mcr_top_DIR)/final.v || { echo "no A0 top netlist $(mcr_top_DIR)/final.v"; exit 1; }
+b0-top-xcheck: $(B0_LAYOUT_DIR)/final.odb $(B0_TOP_STAMP) $(CELL_MODELS)
 	@mkdir -p $(B0_CHECKS)/top_xcheck
-	@$(call gate_sim,b0top,$(mcr_top_DIR)/final.v,xcheck_tb,$(B0_CHECKS)/top_xcheck) \
+	@$(call gate_sim,b0top,$(B0_TOP_DIR)/final.v,xcheck_tb,$(B0_CHECKS)/top_xcheck) \
 	    || { grep -E 'ERROR|error' $(B0_CHECKS)/top_xcheck/sim.log | head -20; exit 1; }
 	@grep 'x check: PASS' $(B0_CHECKS)/top_xcheck/sim.log || { echo "FAIL: the top's reset run with B0 did not finish"; exit 1; }
+
+# OWN CHECKS OF B0
+# As A0's, on B0's layouts and B0's sign-off runs. B0 moves no cell, so the slice's utilization
+# is still read from A0's placed slice, and B0's used spares still count as spares here: the
+# spare-cell map tells them apart.
+.PHONY: check-spares-b0 check-targets-b0 check-ir-split-b0 flat-timing-b0
+
+check-spares-b0: $(B0_TOP_STAMP)
+	@$(MAKE) --no-print-directory check-spares SPARES_SLICE_DEF=$(B0_LAYOUT_DIR)/final.def SPARES_TOP_DEF=$(B0_TOP_DIR)/final.def
+
+check-targets-b0: $(B0_TOP_STAMP)
+	python3 scripts/check_targets.py --slice-def $(B0_LAYOUT_DIR)/final.def --top-def $(B0_TOP_DIR)/final.def \
+	    --lef $(KIT_LEFS) --utilization-def $(mcr_slice_DIR)/2_place.def
+
+check-ir-split-b0:
+	@$(MAKE) --no-print-directory check-ir-split IR_SLICE_OUT=$(B0_OUT)/mcr_slice IR_TOP_OUT=$(B0_OUT)/mcr_top
+
+flat-timing-b0:
+	@$(MAKE) --no-print-directory flat-timing FLAT_SLICE_OUT=$(B0_OUT)/mcr_slice FLAT_TOP_OUT=$(B0_OUT)/mcr_top \
+	    FLAT_WORK=build/checks/flat_b0 FLAT_CSV=runs/flat_timing_b0.csv FLAT_TARGET=flat-timing-b0

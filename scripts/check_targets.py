@@ -23,11 +23,11 @@ parser.add_argument("--slice-report", help="the slice's place_figures.txt or fin
 parser.add_argument("--top-report", help="the top's place_figures.txt or final_figures.txt")
 parser.add_argument("--utilization-def", help="the slice's placed DEF for its utilization (default: --slice-def)")
 parser.add_argument("--slice-master", default="mcr_slice")
-parser.add_argument("--utilization", type=float, nargs=2, default=[45.0, 55.0], help="% of the slice core")
+parser.add_argument("--utilization", type=float, nargs=2, default=[45.0, 55.0], help="%% of the slice core")
 parser.add_argument("--max-channel", type=float, default=10.0, help="um between neighbouring slices")
 parser.add_argument("--aspect", type=float, default=5.0)
-parser.add_argument("--aspect-tolerance", type=float, default=1.0, help="% of the aspect ratio")
-parser.add_argument("--max-slvt", type=float, default=25.0, help="% of cells")
+parser.add_argument("--aspect-tolerance", type=float, default=1.0, help="%% of the aspect ratio")
+parser.add_argument("--max-slvt", type=float, default=25.0, help="%% of cells")
 arguments = parser.parse_args()
 
 findings = []

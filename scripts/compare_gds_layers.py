@@ -62,7 +62,8 @@ def texts(cell, index):
 
 
 def compare(before, after):
-    """Returns {(layer, datatype): [reasons]} for every layer whose shapes differ."""
+    """Returns {(layer, datatype): [(reason, cell)]} for every layer whose shapes differ, with the
+    cell whose own content differs."""
     differ = {}
     keys_before = layers_of(before)
     keys_after = layers_of(after)
@@ -77,7 +78,7 @@ def compare(before, after):
             layout = before if cell_before else after
             cache = cache_before if cell_before else cache_after
             for key in cell_layers(layout, present, cache):
-                differ.setdefault(key, []).append(f"cell {name} only in one file")
+                differ.setdefault(key, []).append((f"cell {name} only in one file", name))
             continue
 
         # Own shapes, compared as merged geometry, and texts
@@ -93,7 +94,7 @@ def compare(before, after):
                 region_after = db.Region(cell_after.shapes(keys_after[key]))
                 text_after = texts(cell_after, keys_after[key])
             if not (region_before ^ region_after).is_empty() or text_before != text_after:
-                differ.setdefault(key, []).append(f"shapes of cell {name}")
+                differ.setdefault(key, []).append((f"shapes of cell {name}", name))
 
         # Placed cells: a cell placed in one file only changes every layer that it draws on
         placed_before = instances(cell_before)
@@ -107,8 +108,23 @@ def compare(before, after):
                 if after.cell(child) is not None:
                     layers |= cell_layers(after, after.cell(child), cache_after)
                 for key in layers:
-                    differ.setdefault(key, []).append(f"placements of {child} in {name}")
+                    differ.setdefault(key, []).append((f"placements of {child} in {name}", name))
     return differ
+
+
+# The named cells and every cell that only they place, in either file
+def enclosed_cells(layouts, names):
+    enclosed = set(names)
+    grown = True
+    while grown:
+        grown = False
+        for layout in layouts:
+            for cell in layout.each_cell():
+                parents = {layout.cell(index).name for index in cell.each_parent_cell()}
+                if cell.name not in enclosed and parents and parents <= enclosed:
+                    enclosed.add(cell.name)
+                    grown = True
+    return enclosed
 
 
 def main():
@@ -117,17 +133,30 @@ def main():
     parser.add_argument("after")
     parser.add_argument("--tech", required=True, help="the kit's KLayout technology file with its layer map")
     parser.add_argument("--lowest-metal", type=int, default=1)
+    parser.add_argument("--only-in", nargs="+", default=[], metavar="CELL",
+                        help="cells inside which every difference must lie")
     args = parser.parse_args()
 
     names = layer_names(args.tech)
-    differ = compare(read_layout(args.before), read_layout(args.after))
+    before = read_layout(args.before)
+    after = read_layout(args.after)
+    differ = compare(before, after)
+    outside = 0
+    if args.only_in:
+        enclosed = enclosed_cells([before, after], args.only_in)
+        for key in sorted(differ):
+            for reason, cell in differ[key]:
+                if cell not in enclosed:
+                    outside += 1
+                    print(f"gds compare: layer {key[0]}/{key[1]} ({names.get(key, 'not in the layer map')}) "
+                          f"differs OUTSIDE {' '.join(args.only_in)}: {reason}")
     forbidden = 0
     for key in sorted(differ):
         name = names.get(key, "not in the layer map")
         allowed = may_differ(names.get(key), args.lowest_metal)
         if not allowed:
             forbidden += 1
-        reasons = differ[key]
+        reasons = [reason for reason, _ in differ[key]]
         more = f" and {len(reasons) - 3} more" if len(reasons) > 3 else ""
         print(f"gds compare: layer {key[0]}/{key[1]} ({name}) differs"
               f"{'' if allowed else ' BELOW METAL'}: {'; '.join(reasons[:3])}{more}")
@@ -135,7 +164,11 @@ def main():
         print(f"gds compare: FAIL, {forbidden} of {len(differ)} differing layers are not metal or via"
               f" at or above M{args.lowest_metal}")
         return 1
-    print(f"gds compare: PASS, {len(differ)} layers differ, all metal or via at or above M{args.lowest_metal}")
+    if outside:
+        print(f"gds compare: FAIL, {outside} differences lie outside {' '.join(args.only_in)}")
+        return 1
+    inside = f", inside {' '.join(args.only_in)}" if args.only_in else ""
+    print(f"gds compare: PASS, {len(differ)} layers differ, all metal or via at or above M{args.lowest_metal}{inside}")
     return 0
 
 

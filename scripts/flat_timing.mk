@@ -5,12 +5,14 @@
 FLAT_SLICE_OUT ?= build/signoff/mcr_slice
 FLAT_TOP_OUT   ?= build/signoff/mcr_top
 FLAT_WORK      ?= build/checks/flat
+FLAT_CSV       ?= runs/flat_timing.csv
+FLAT_TARGET    ?= flat-timing
 flat_timing     = FLAT_TIMER='$(TIMER)' python3 scripts/flat_timing.py --slice-out $(FLAT_SLICE_OUT) --top-out $(FLAT_TOP_OUT)
 
 .PHONY: flat-timing test-flat-timing test-flat-timing-annotation
 
 flat-timing:
-	@$(flat_timing) --work $(FLAT_WORK)/run --csv runs/flat_timing.csv
+	@$(flat_timing) --work $(FLAT_WORK)/run --csv $(FLAT_CSV) --target $(FLAT_TARGET)
 
 # The same data with slice 3 clocked late must fail, with the findings of the .expect file.
 test-flat-timing:

@@ -5,20 +5,23 @@ design = "build/eco/b0/design.json"
 # The top holds eight slices, about 350,000 cells flat, so every tool gets three times its time.
 patience = 3
 
-# Folder of the slice's views; an early run can point it at a view of the placed slice.
+# B0's slice views and its own whole run, which the levels check reads
 [vars]
-slice_views = "build/flow/mcr_slice/views"
+slice_views = "build/eco/b0/mcr_slice/views"
 
-# The layout files follow B0's database, which the ECO script writes:
-# [files]
-# synth = "<netlist synthesized from the patched RTL>"
-# def = "<B0 top DEF>"
-# gds = "<B0 top GDS>"
-#
-# [frozen]
-# start = "<A0 top DEF>"
-# keep = [...]
-# layers = [...]
+# B0 changes nothing outside the slice, so the top's layout is A0's, copied into B0's folder and
+# streamed with B0's slice GDS (make b0-top-gds). The top's own RTL is unchanged, so its netlist
+# is A0's synthesis.
+[files]
+synth = "build/flow/mcr_top/synth/mcr_top.v"
+def = "build/eco/b0/mcr_top/final.def"
+gds = "build/eco/b0/mcr_top/final.gds"
+
+[frozen]
+start = "build/flow/mcr_top/final.def"
+keep = ["ports", "netlist", "placement", "base_layers", "pins", "outline", "pin_order", "clock_tree"]
+layers = ["V1", "M1", "V2", "M2", "V3", "M3", "V4", "M4", "V5", "M5", "V6", "M6", "V7", "M7", "V8", "M8", "V9", "M9", "Pad"]
+reason = "a metal-only change inside the slice leaves every cell, pin and wire of the top as A0 has them"
 
 # MODES
 [[mode]]
@@ -42,7 +45,8 @@ model = ["build/eco/b0/tb/models/fakeram_256x64.sv"]
 [[macro]]
 name = "mcr_slice"
 lef = "$slice_views/mcr_slice.lef"
-gds = "build/flow/mcr_slice/final.gds"
+gds = "build/eco/b0/mcr_slice/final.gds"
+report = "build/signoff-b0/mcr_slice/report.json"
 lib = { slow = "$slice_views/mcr_slice_ss.lib", typical = "$slice_views/mcr_slice_tt.lib", fast = "$slice_views/mcr_slice_ff.lib" }
 
 # SCAN
