@@ -147,6 +147,50 @@ b0-xcheck: $(B0_LAYOUT_DIR)/final.odb $(CELL_MODELS)
 	    || { grep -E 'ERROR|error' $(B0_CHECKS)/xcheck/sim.log | head -20; exit 1; }
 	@grep 'x check: PASS' $(B0_CHECKS)/xcheck/sim.log || { echo "FAIL: the reset run of B0 did not finish"; exit 1; }
 
+# EQUIVALENCE OF B0
+# B0's routed slice against the patched RTL, guided by the stages of B0's own synthesis, whose
+# register names the routed netlist keeps. The ECO script gives status bit 5 a spare flop, whose
+# name says nothing of the register it holds, so the proof reads a copy of the netlist in which
+# that flop takes the name that B0's synthesis gave status[5]. A name carries no function. The
+# flop is the one that the ECO's log names.
+.PHONY: b0-equiv test-b0-equiv
+B0_EQUIV_DIR := $(B0_CHECKS)/equiv
+
+# $(1): netlist, $(2): work folder, $(3): time budget in seconds
+b0_equiv_run = EQUIV_TOP=mcr_slice EQUIV_RTL="$(B0_SLICE_RTL)" EQUIV_NETLIST=$(1) EQUIV_DIR=$(2) \
+               EQUIV_STAGES=$(B0_SYNTH_DIR)/stages EQUIV_LIBS="$(KIT_LIBS_SS)" EQUIV_CLOCKS="$(mcr_slice_CLOCKS)" \
+               EQUIV_CONSTANTS="scan_en=0 scan_mode=0" EQUIV_SCAN_OUTPUTS=scan_out \
+               EQUIV_BLACKBOXES="$(mcr_slice_BLACKBOXES)" EQUIV_BUDGET_S=$(3) $(EQUIV)
+
+# $(1): output, $(2): further options of the edit
+b0_equiv_netlist = mkdir -p $(B0_EQUIV_DIR); \
+    flop=$$(sed -n 's/^eco: status bit 5 flop \([^ ]*\) .*/\1/p' $(B0_LAYOUT_DIR)/eco.log); \
+    test -n "$$flop" || { echo "FAIL: $(B0_LAYOUT_DIR)/eco.log names no flop of status bit 5"; exit 1; }; \
+    python3 scripts/netlist_edit.py $(B0_LAYOUT_DIR)/final.v $(1) --rename $$flop 'u_slice_regs.status[5]' \
+        --names $(B0_SYNTH_DIR)/mcr_slice.v $(2)
+
+b0-equiv: $(B0_LAYOUT_DIR)/final.odb $(B0_SYNTH_DIR)/mcr_slice.v
+	@$(call b0_equiv_netlist,$(B0_EQUIV_DIR)/mcr_slice_b0.v)
+	@$(call b0_equiv_run,$(B0_EQUIV_DIR)/mcr_slice_b0.v,$(B0_EQUIV_DIR)/proof,$(EQUIV_BUDGET_S))
+
+# Each kept case changes one gate of the ECO, and the proof must not pass it. A difference is
+# expected of each; a case that the proof refuses only for want of an answer (exit 2) is printed as
+# a miss, since the check then fails on it without showing why.
+B0_EQUIV_CASES := mcr_slice_b0_equiv_changed_gate mcr_slice_b0_equiv_changed_flag_gate
+
+test-b0-equiv: $(B0_LAYOUT_DIR)/final.odb $(B0_SYNTH_DIR)/mcr_slice.v
+	@for name in $(B0_EQUIV_CASES); do \
+	    $(call b0_equiv_netlist,$(B0_EQUIV_DIR)/$$name.v,--case tests/cases/$$name.edit) || exit 1; \
+	    if $(call b0_equiv_run,$(B0_EQUIV_DIR)/$$name.v,$(B0_EQUIV_DIR)/$$name,600); then \
+	        echo "FAIL: tests/cases/$$name.edit was proved equal to the patched RTL"; exit 1; \
+	    fi; \
+	    case "$$(cat $(B0_EQUIV_DIR)/$$name/result 2>/dev/null)" in \
+	        1) echo "ok: tests/cases/$$name.edit refused with a difference";; \
+	        2) echo "miss: tests/cases/$$name.edit refused without a difference (no answer in 600 s)";; \
+	        *) echo "FAIL: tests/cases/$$name.edit: the proof did not run to a verdict"; exit 1;; \
+	    esac; \
+	done
+
 # THE TOP WITH B0'S SLICE
 # B0's slice keeps A0's outline, pins and abstract (sign-off's frozen check), so the top's routed
 # database stands. B0's top is a copy of A0's, streamed with B0's slice GDS and timed through B0's
@@ -226,7 +270,7 @@ test-b0-top-unchanged: $(B0_TOP_DIR)/final.gds
 	@echo "ok: $(B0_BAD_TOP_GDS) refused"
 
 # The top's scan shift and reset run with B0's slice netlist in each of the eight places: the top's
-# chains are traced again through B0's slice chains, one flop longer in chain 7.
+# chains are traced again through B0's slice chains, one flop longer in chain 9.
 b0top_SIM_DEFINES := +define+LEVEL_TOP
 b0top_SIM_BLOCKS  := $(B0_LAYOUT_DIR)/final.v
 

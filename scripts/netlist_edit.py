@@ -74,6 +74,24 @@ def drop_output(text, port):
     return text[:opening + 1] + ",\n    ".join(ports) + rest
 
 
+# An instance takes the name that synthesis gave a register of the source, as found in another
+# netlist: RTL NAME or RTL NAME followed by synthesis's suffix after '$', exactly once there. The new
+# name must be free in the netlist that is edited. A name carries no function, so the edit changes
+# nothing that the netlist computes.
+def rename_instance(text, old, register, names_from):
+    escaped = re.escape(register)
+    found = sorted(set(re.findall(r"\\(" + escaped + r"(?:\$\S*)?)\s", names_from)))
+    if len(found) != 1:
+        fail(f"register {register} found {len(found)} times in the netlist of the names")
+    new = found[0]
+    if re.search(r"\\" + re.escape(new) + r"\s", text):
+        fail(f"instance {new} already in the netlist")
+    match, _ = find_instance(text, old)
+    start, stop = match.start(3), match.end(3)
+    print(f"netlist_edit: {old} -> \\{new}")
+    return text[:start] + "\\" + new + " " + text[stop:]
+
+
 # A test case holds one edit a line (connect, tie, swap-driver, swap-port-driver), and each edit
 # must find exactly one instance or driver.
 def apply_case(text, path):
@@ -103,13 +121,22 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--drop-output", action="append", default=[])
     parser.add_argument("--case")
+    parser.add_argument("--rename", nargs=2, action="append", default=[], metavar=("INSTANCE", "REGISTER"),
+                        help="give INSTANCE the name of the register REGISTER in the netlist of --names")
+    parser.add_argument("--names", help="netlist whose register names --rename takes")
     args = parser.parse_args()
+    if args.rename and not args.names:
+        fail("--rename needs --names")
 
     text = open(args.netlist).read()
     for port in args.drop_output:
         text = drop_output(text, port)
     if args.case:
         text = apply_case(text, args.case)
+    if args.rename:
+        names_from = open(args.names).read()
+        for old, register in args.rename:
+            text = rename_instance(text, old, register, names_from)
     with open(args.output, "w") as output:
         output.write(text)
 
