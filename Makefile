@@ -6,7 +6,7 @@ export THREADS
 
 .PHONY: all FORCE
 
-all: views
+all: handoff
 
 # KIT
 # ASAP7 at the slow corner (SS, 0.63 V, 100 C), LVT as the main threshold voltage and SLVT where
@@ -56,8 +56,8 @@ include flow/mcr_top/config.mk
 # $(1): files, $(2): settings
 define update_key
 	@mkdir -p $(dir $@)
-	@{ echo '$(TOOL_VERSIONS)'; echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
+	@{ echo '$(TOOL_VERSIONS)'; echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new.$$$$ && \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; echo "changed: $@"; fi
 endef
 
 # LEVEL RULES
@@ -367,37 +367,134 @@ include ci.mk
 include scripts/layout_checks.mk
 include scripts/flat_timing.mk
 include eco/eco.mk
+include scripts/spare_map.mk
 
 # SIGN-OFF
-# Each level is built to GDS and its views, and run whole through the sign-off command, the slice
-# first, since the top's levels check reads the slice's run. The project's own checks follow on the
-# routed layouts and on both runs' outputs. A level whose run fails still lets the rest run, so
-# that every miss is seen; the target fails at the end if anything did.
-SIGNOFF_OUT  := build/signoff
-SIGNOFF_JOBS ?= 8
+# Both revisions at both levels. A0's slice and top are built to GDS and views, B0's slice by the
+# ECO script on A0's routed slice, and B0's top as A0's with B0's slice. Each of the four is run
+# whole through the sign-off command, a slice before its top, whose levels check reads the slice's
+# run. The project's own checks of each revision follow its top's run. Independent parts run side
+# by side, and a run or check that fails still lets the rest go on, so that every miss is seen; the
+# target fails at the end if anything did. SIGNOFF_FLAGS passes --record or --release to each run,
+# and the runs that SIGNOFF_RECORD names (mcr_slice, mcr_top, mcr_slice-b0, mcr_top-b0) also get
+# --record, which writes their figures to runs/signoff.csv: a configuration's first whole run has
+# no row there to be compared with.
+SIGNOFF_OUT      := build/signoff
+SIGNOFF_JOBS     ?= 6
+SIGNOFF_FLAGS    ?=
+SIGNOFF_PARALLEL ?= 4
+SIGNOFF_RECORD   ?=
+SIGNOFF_LOGS     := build/signoff-logs
 
-.PHONY: signoff signoff-slice signoff-top own-checks views
+.PHONY: signoff release signoff-slice signoff-top own-checks views signoff-graph signoff-verdicts
+.PHONY: build-a0-slice build-a0-top build-b0-slice build-b0-top
+.PHONY: signoff-a0-slice signoff-a0-top signoff-b0-slice signoff-b0-top own-checks-a0 own-checks-b0
+.PHONY: handoff-checks-a0 handoff-checks-b0
 
 views: gds-slice views-slice gds-top views-top
 
+# $(1): configuration, $(2): output folder, $(3): name in the logs
+signoff_run = mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/$(3).status; echo "sign-off run of $(3)"; \
+              status=0; signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(if $(filter $(3),$(SIGNOFF_RECORD)),--record) \
+                  --out $(2) > $(SIGNOFF_LOGS)/$(3).log 2>&1 || status=$$?; \
+              echo $$status > $(SIGNOFF_LOGS)/$(3).status; tail -1 $(SIGNOFF_LOGS)/$(3).log
+
+# $(1): name in the logs, $(2): checks, $(3): settings
+own_checks = mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/$(1).status; status=0; \
+             for check in $(2); do \
+                 echo "== $$check" >> $(SIGNOFF_LOGS)/$(1).log; \
+                 if $(MAKE) --no-print-directory $$check $(3) >> $(SIGNOFF_LOGS)/$(1).log 2>&1; then \
+                     echo "$(1): $$check passed"; else echo "$(1): $$check FAILED"; status=1; fi; \
+             done; echo $$status > $(SIGNOFF_LOGS)/$(1).status
+
+# Alone, each level as before
 signoff-slice: gds-slice views-slice
-	signoff run signoff/mcr_slice.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mcr_slice
+	signoff run signoff/mcr_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mcr_slice
 
 signoff-top: gds-top views-top
-	signoff run signoff/mcr_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mcr_top
+	signoff run signoff/mcr_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mcr_top
+
+# BUILDS
+# B0's slice starts from A0's routed slice, which its own rules do not rebuild, so it is built in
+# a make of its own once A0's slice is there.
+build-a0-slice: gds-slice views-slice
+
+build-a0-top: build-a0-slice
+	@$(MAKE) --no-print-directory gds-top views-top
+
+build-b0-slice: build-a0-slice
+	@$(MAKE) --no-print-directory b0-synth b0-layout b0-views
+
+build-b0-top: build-a0-top build-b0-slice
+	@$(MAKE) --no-print-directory b0-top-gds b0-top-views
+
+# RUNS
+signoff-a0-slice: build-a0-slice
+	@$(call signoff_run,signoff/mcr_slice.toml,$(SIGNOFF_OUT)/mcr_slice,mcr_slice)
+
+signoff-a0-top: signoff-a0-slice build-a0-top
+	@$(call signoff_run,signoff/mcr_top.toml,$(SIGNOFF_OUT)/mcr_top,mcr_top)
+
+signoff-b0-slice: build-b0-slice
+	@$(call signoff_run,signoff/mcr_slice_b0.toml,$(B0_OUT)/mcr_slice,mcr_slice-b0)
+
+signoff-b0-top: signoff-b0-slice build-b0-top
+	@$(call signoff_run,signoff/mcr_top_b0.toml,$(B0_OUT)/mcr_top,mcr_top-b0)
+
+# OWN CHECKS
+A0_OWN_CHECKS := check-spares check-targets check-ir-split flat-timing check-netlist-sims equiv-slice equiv-top \
+                 check-bump-sources
+A0_OWN_SETTINGS := SPARES_SLICE_DEF=$(mcr_slice_DIR)/final.def SPARES_TOP_DEF=$(mcr_top_DIR)/final.def \
+                   TARGETS_REPORT=final_figures.txt NETLIST_STAGE=final
+B0_OWN_CHECKS := b0-equiv test-b0-equiv b0-scan-sim b0-xcheck b0-top-scan-sim b0-top-xcheck b0-gds-compare b0-top-unchanged \
+                 check-spares-b0 check-targets-b0 check-ir-split-b0 flat-timing-b0
+
+own-checks-a0: signoff-a0-top
+	@$(call own_checks,own-a0,$(A0_OWN_CHECKS),$(A0_OWN_SETTINGS))
+
+own-checks-b0: signoff-b0-top
+	@$(call own_checks,own-b0,$(B0_OWN_CHECKS))
 
 own-checks: route-slice eco-top
-	@status=0; \
-	for check in check-spares check-targets check-ir-split flat-timing check-netlist-sims check-bump-sources; do \
-	    echo "== $$check"; \
-	    $(MAKE) --no-print-directory $$check SPARES_SLICE_DEF=$(mcr_slice_DIR)/final.def \
-	        SPARES_TOP_DEF=$(mcr_top_DIR)/final.def TARGETS_REPORT=final_figures.txt NETLIST_STAGE=final || status=1; \
-	done; \
-	exit $$status
+	@$(call own_checks,own-a0,$(A0_OWN_CHECKS),$(A0_OWN_SETTINGS)); exit $$(cat $(SIGNOFF_LOGS)/own-a0.status)
+
+# The hand-off SDC of each revision is timed against its runs' own figures once its top has run,
+# beside the own checks; the A0 part also shows the comparison refusing its kept bad cases.
+handoff-checks-a0: signoff-a0-top
+	@$(call own_checks,handoff-a0,check-handoff-sdc test-handoff-sdc)
+
+handoff-checks-b0: signoff-b0-top
+	@$(call own_checks,handoff-b0,check-handoff-sdc-B0)
+
+signoff-graph: signoff-a0-slice signoff-a0-top signoff-b0-slice signoff-b0-top own-checks-a0 own-checks-b0 \
+               handoff-checks-a0 handoff-checks-b0
+
+# The hand-off folders take the SPEF and the verdict of each level's run, so they come last.
+HANDOFF_PARTS := handoff
+
+# Every run and check leaves its status; a missing one counts as failed.
+SIGNOFF_PARTS := mcr_slice mcr_top mcr_slice-b0 mcr_top-b0 own-a0 own-b0 handoff-a0 handoff-b0 handoff
+
+signoff-verdicts:
+	@status=0; for part in $(SIGNOFF_PARTS); do \
+	    if [ "$$(cat $(SIGNOFF_LOGS)/$$part.status 2>/dev/null)" = 0 ]; then verdict=passed; else verdict=FAILED; status=1; fi; \
+	    line=$$(grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$$part.log 2>/dev/null | tail -1 | cut -c1-160); \
+	    echo "$$part: $$verdict$${line:+ ($$line)}"; \
+	done; exit $$status
 
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-slice || status=1; \
-	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	exit $$status
+	@rm -rf $(SIGNOFF_LOGS)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) signoff-graph; \
+	status=0; $(MAKE) --no-print-directory $(HANDOFF_PARTS) > $(SIGNOFF_LOGS)/handoff.log 2>&1 || status=$$?; \
+	echo $$status > $(SIGNOFF_LOGS)/handoff.status; \
+	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) minutes"; \
+	$(MAKE) --no-print-directory signoff-verdicts
+
+# RELEASE
+# make signoff with the release bars on each of the four runs, where an open item fails.
+release:
+	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+
+include scripts/handoff_sdc.mk
+include scripts/handoff.mk
