@@ -1,24 +1,30 @@
 # HAND-OFF SDC
 # The committed SDC of each level and mode sources sign-off's SDC procedures to find its reference
-# registers, so it cannot go to integration as it stands. Each is read on the routed layout with
-# the tree built, once a corner, and written again as plain SDC with the reference registers and
-# every object resolved and the committed file's comments kept: one file a mode and corner, since
-# sign-off's session of each corner takes the register nearest that corner's mean clock arrival.
-HANDOFF_OUT     := build/handoff
-HANDOFF_WORK    := build/checks/handoff_sdc
-HANDOFF_CORNERS := SS TT FF
-HANDOFF_MODES   := func shift
-HANDOFF_LEVELS  := mcr_slice mcr_top
+# registers, so it cannot go to integration as it stands. Each is read once a corner, with the tree
+# built, on the layout and extraction that the level's sign-off run wrote (its database and the SPEF
+# of that corner, which the hand-off folder carries), and written again as plain SDC with the
+# reference registers and every object resolved and the committed file's comments kept. The
+# reference register is the one nearest the mean clock arrival, a choice that a few tenths of a
+# picosecond of extraction can move, so the SDC is derived from sign-off's extraction, not the
+# flow's, and there is one file a mode and corner, as sign-off's session of each corner takes its
+# own register.
+HANDOFF_OUT        := build/handoff
+HANDOFF_WORK       := build/checks/handoff_sdc
+HANDOFF_CORNERS    := SS TT FF
+HANDOFF_MODES      := func shift
+HANDOFF_LEVELS     := mcr_slice mcr_top
+HANDOFF_SIGNOFF    ?= build/signoff
+HANDOFF_SIGNOFF_B0 ?= build/signoff-b0
 
-# Routed layout of each revision and level, and the slice views that the top is timed through
-handoff_layout_A0_mcr_slice = $(mcr_slice_DIR)
-handoff_layout_A0_mcr_top   = $(mcr_top_DIR)
-handoff_views_A0_mcr_top    = $(mcr_slice_DIR)/views
-handoff_layout_B0_mcr_slice = build/eco/b0/mcr_slice
-handoff_layout_B0_mcr_top   = build/eco/b0/mcr_top
-handoff_views_B0_mcr_top    = build/eco/b0/mcr_slice/views
+# Sign-off run of each revision and level, and the slice views that the top is timed through
+handoff_run_A0_mcr_slice = $(HANDOFF_SIGNOFF)/mcr_slice
+handoff_run_A0_mcr_top   = $(HANDOFF_SIGNOFF)/mcr_top
+handoff_views_A0_mcr_top = $(mcr_slice_DIR)/views
+handoff_run_B0_mcr_slice = $(HANDOFF_SIGNOFF_B0)/mcr_slice
+handoff_run_B0_mcr_top   = $(HANDOFF_SIGNOFF_B0)/mcr_top
+handoff_views_B0_mcr_top = build/eco/b0/mcr_slice/views
 
-# Each mode's files are written again when the content of the layout, its extraction, the slice
+# Each mode's files are written again when the content of the run's layout or extraction, the slice
 # views, the committed SDC or the scripts changes (the key), not when their dates do.
 HANDOFF_SDC_SCRIPTS := flow/lib/handoff_sdc.tcl flow/lib/constraints.tcl scripts/handoff_sdc.py
 
@@ -28,29 +34,30 @@ define handoff_sdc_rules
 handoff-sdc-$(1)-$(2)-$(3): $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(1)/$(2)/$(2)_$(3)_$(corner).sdc)
 
 $(HANDOFF_WORK)/$(1)/$(2)/$(3).key: FORCE
-	@test -f $$(handoff_layout_$(1)_$(2))/final.odb -a -f $$(handoff_layout_$(1)_$(2))/final.spef \
-	    || { echo "FAIL: no routed layout of $(2) in $$(handoff_layout_$(1)_$(2))"; exit 1; }
-	$$(call update_key,$$(handoff_layout_$(1)_$(2))/final.odb $$(handoff_layout_$(1)_$(2))/final.spef \
-	    constraints/$(2)_$(3).sdc $(HANDOFF_SDC_SCRIPTS) $$(wildcard $$(handoff_views_$(1)_$(2))/mcr_slice_*.lib),$(HANDOFF_CORNERS))
+	@for file in layout/final.odb $(foreach corner,$(HANDOFF_CORNERS),parasitics/$(corner).spef); do \
+	    test -f $$(handoff_run_$(1)_$(2))/$$$$file || { echo "FAIL: no $$$$file of a sign-off run of $(1) $(2) in $$(handoff_run_$(1)_$(2))"; exit 1; }; \
+	done
+	$$(call update_key,$$(handoff_run_$(1)_$(2))/layout/final.odb $(foreach corner,$(HANDOFF_CORNERS),$$(handoff_run_$(1)_$(2))/parasitics/$(corner).spef) \
+	    constraints/$(2)_$(3).sdc $(HANDOFF_SDC_SCRIPTS) $$(wildcard $$(handoff_views_$(1)_$(2))/mcr_slice_*.lib) \
+	    $$(shell find $$(handoff_run_$(1)_$(2))/liberty -type f 2>/dev/null | sort),$(HANDOFF_CORNERS))
 
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(1)/$(2)/$(2)_$(3)_$(corner).sdc) &: $(HANDOFF_WORK)/$(1)/$(2)/$(3).key
-	@test -f $$(handoff_layout_$(1)_$(2))/final.odb -a -f $$(handoff_layout_$(1)_$(2))/final.spef \
-	    || { echo "FAIL: no routed layout of $(2) in $$(handoff_layout_$(1)_$(2))"; exit 1; }
 	@mkdir -p $(HANDOFF_WORK)/$(1)/$(2)
 	@for corner in $(HANDOFF_CORNERS); do \
 	    record=$(HANDOFF_WORK)/$(1)/$(2)/$(3)_$$$$corner.tsv; \
 	    rm -f $$$$record; \
-	    FLOW_LEVEL=$(2) HANDOFF_CORNER=$$$$corner HANDOFF_SDC=constraints/$(2)_$(3).sdc HANDOFF_RECORD=$$$$record \
-	    HANDOFF_DB=$$(handoff_layout_$(1)_$(2))/final.odb HANDOFF_SPEF=$$(handoff_layout_$(1)_$(2))/final.spef \
+	    HANDOFF_CORNER=$$$$corner HANDOFF_SDC=constraints/$(2)_$(3).sdc HANDOFF_RECORD=$$$$record \
+	    HANDOFF_DB=$$(handoff_run_$(1)_$(2))/layout/final.odb HANDOFF_LIB_COPIES=$$(handoff_run_$(1)_$(2))/liberty \
+	    HANDOFF_SPEF=$$(handoff_run_$(1)_$(2))/parasitics/$$$$corner.spef \
 	    $$(if $$(handoff_views_$(1)_$(2)),FLOW_BLOCK_LIBS_SS=$$(handoff_views_$(1)_$(2))/mcr_slice_ss.lib \
 	        FLOW_BLOCK_LIBS_TT=$$(handoff_views_$(1)_$(2))/mcr_slice_tt.lib FLOW_BLOCK_LIBS_FF=$$(handoff_views_$(1)_$(2))/mcr_slice_ff.lib) \
-	    $$(PLACE_ROUTE) -threads 4 -log $(HANDOFF_WORK)/$(1)/$(2)/$(3)_$$$$corner.log flow/lib/handoff_sdc.tcl > /dev/null \
+	    $$(VIEW) -log $(HANDOFF_WORK)/$(1)/$(2)/$(3)_$$$$corner.log flow/lib/handoff_sdc.tcl > /dev/null \
 	        || { tail -20 $(HANDOFF_WORK)/$(1)/$(2)/$(3)_$$$$corner.log; exit 1; }; \
 	done
 	@for corner in $(HANDOFF_CORNERS); do \
 	    python3 scripts/handoff_sdc.py write --sdc constraints/$(2)_$(3).sdc --corner $$$$corner \
 	        $(foreach corner,$(HANDOFF_CORNERS),--record $(corner)=$(HANDOFF_WORK)/$(1)/$(2)/$(3)_$(corner).tsv) \
-	        --layout $$(handoff_layout_$(1)_$(2))/final.odb --parasitics $$(handoff_layout_$(1)_$(2))/final.spef \
+	        --layout $$(handoff_run_$(1)_$(2))/layout/final.odb --parasitics $$(handoff_run_$(1)_$(2))/parasitics/$$$$corner.spef \
 	        --out $(HANDOFF_OUT)/$(1)/$(2)/$(2)_$(3)_$$$$corner.sdc || exit 1; \
 	done
 endef
@@ -68,8 +75,6 @@ handoff-sdc: handoff-sdc-A0 handoff-sdc-B0
 # Each level in the static timer on sign-off's own netlist and extraction of the same layout, at SS
 # and FF in both modes, once with the hand-off SDC and once with the committed SDC. Every endpoint's
 # slack, the worst slacks and the output ports' slacks must come within 0.5 ps of sign-off's.
-HANDOFF_SIGNOFF    ?= build/signoff
-HANDOFF_SIGNOFF_B0 ?= build/signoff-b0
 handoff_compare     = HANDOFF_TIMER='$(VIEW)' python3 scripts/handoff_sdc.py compare
 
 # $(1): revision, $(2): sign-off output folder, $(3): slice views folder

@@ -1,11 +1,18 @@
 source [file dirname [info script]]/constraints.tcl
 
 # LAYOUT AND PARASITICS
-# One corner a session, as for the timing views, with the hardened blocks' views of that corner.
-# The generator joins the corners' records.
+# Sign-off's database and its extraction of one corner a session, as for the timing views, with the
+# hardened blocks' views of that corner. The generator joins the corners' records.
+# Sign-off reads its own copies of a few of the kit's Liberty files (the sequential cells, whose clock
+# gates' arcs it takes without their conditions), which move the clock arrivals; where the run holds
+# such a copy, it is read in place of the kit's file.
 set corner [string toupper $::env(HANDOFF_CORNER)]
 set block_libs FLOW_BLOCK_LIBS_$corner
 foreach lib [concat $::env(KIT_LIBS_$corner) [expr {[info exists ::env($block_libs)] ? $::env($block_libs) : {}}]] {
+    set copy $::env(HANDOFF_LIB_COPIES)/[string trimleft [file normalize $lib] /]
+    if {[file isfile $copy]} {
+        set lib $copy
+    }
     read_liberty $lib
 }
 read_db $::env(HANDOFF_DB)
