@@ -84,7 +84,9 @@ proc record_call {command args} {
         lappend fields $field
     }
     puts $::record [join $fields \t]
-    uplevel 1 [list ::handoff_real_$command {*}$args]
+    # The timer finds an exception's SDC line by reading each caller's command as a list, so this
+    # line must read as one.
+    uplevel 1 [linsert $args 0 ::handoff_real_$command]
 }
 
 foreach command $recorded_commands {
