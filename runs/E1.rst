@@ -18,7 +18,7 @@ enable mux and the scan chain keep the stored match; its two other readers take 
 Change 2, zero-count flag: status bit 5 in a spare flop near the five A0 status bits, set by a lookup
 that finds a valid entry with a zero count, cleared by a write of 1, held over an event in the cycle of
 the clearing write; eight spare gates, a read path through an OAI21 into the read data register of bit 5,
-and the flop inserted into scan chain 7 behind ``entry_key[41]``.
+and the flop inserted into scan chain 9 (``scan_in[9]`` to ``scan_out[9]``) behind ``entry_key[41]``.
 
 ::
 
