@@ -153,14 +153,17 @@ b0-xcheck: $(B0_LAYOUT_DIR)/final.odb $(CELL_MODELS)
 # name says nothing of the register it holds, so the proof reads a copy of the netlist in which
 # that flop takes the name that B0's synthesis gave status[5]. A name carries no function. The
 # flop is the one that the ECO's log names.
+# The proof's search depends on its thread count: on the same inputs it ended EQUIVALENT in 147 s and
+# 212 s with 6 threads, and with no answer after 994 s with 8 (run M2), so the count is pinned.
 .PHONY: b0-equiv test-b0-equiv
-B0_EQUIV_DIR := $(B0_CHECKS)/equiv
+B0_EQUIV_DIR     := $(B0_CHECKS)/equiv
+B0_EQUIV_THREADS := 6
 
 # $(1): netlist, $(2): work folder, $(3): time budget in seconds
 b0_equiv_run = EQUIV_TOP=mcr_slice EQUIV_RTL="$(B0_SLICE_RTL)" EQUIV_NETLIST=$(1) EQUIV_DIR=$(2) \
                EQUIV_STAGES=$(B0_SYNTH_DIR)/stages EQUIV_LIBS="$(KIT_LIBS_SS)" EQUIV_CLOCKS="$(mcr_slice_CLOCKS)" \
                EQUIV_CONSTANTS="scan_en=0 scan_mode=0" EQUIV_SCAN_OUTPUTS=scan_out \
-               EQUIV_BLACKBOXES="$(mcr_slice_BLACKBOXES)" EQUIV_BUDGET_S=$(3) $(EQUIV)
+               EQUIV_BLACKBOXES="$(mcr_slice_BLACKBOXES)" EQUIV_BUDGET_S=$(3) THREADS=$(B0_EQUIV_THREADS) $(EQUIV)
 
 # $(1): output, $(2): further options of the edit
 b0_equiv_netlist = mkdir -p $(B0_EQUIV_DIR); \
