@@ -378,7 +378,8 @@ include scripts/spare_map.mk
 # target fails at the end if anything did. SIGNOFF_FLAGS passes --record or --release to each run,
 # and the runs that SIGNOFF_RECORD names (mcr_slice, mcr_top, mcr_slice-b0, mcr_top-b0) also get
 # --record, which writes their figures to runs/signoff.csv: a configuration's first whole run has
-# no row there to be compared with.
+# no row there to be compared with. The command refuses --record beside --release ("write it in a
+# run of your own"), so a configuration is released only once a whole run has recorded its row.
 SIGNOFF_OUT      := build/signoff
 SIGNOFF_JOBS     ?= 6
 SIGNOFF_FLAGS    ?=
