@@ -439,7 +439,10 @@ signoff-a0-top: signoff-a0-slice build-a0-top
 signoff-b0-slice: build-b0-slice
 	@$(call signoff_run,signoff/mcr_slice_b0.toml,$(B0_OUT)/mcr_slice,mcr_slice-b0)
 
-signoff-b0-top: signoff-b0-slice build-b0-top
+# The command's own process of a top run holds about 16 GB, and two top runs side by side with the
+# own checks took the machine's 47 GB (run M2, where the kernel killed A0's top run), so B0's top runs
+# after A0's.
+signoff-b0-top: signoff-b0-slice build-b0-top signoff-a0-top
 	@$(call signoff_run,signoff/mcr_top_b0.toml,$(B0_OUT)/mcr_top,mcr_top-b0)
 
 # OWN CHECKS
