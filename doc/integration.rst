@@ -6,31 +6,86 @@ hardened ``mcr_slice`` each (``u_slice_0`` to ``u_slice_7``, west to east). It t
 multicast packet from ingress, re-reads the packet from the shared buffer once for every copy, and streams
 the copies to the port MACs. What is seen at its ports and registers is defined in the Crinoline-MCR
 interface specification, and the derivations behind the floorplan and budgets are in the Crinoline-MCR plan.
-Both levels sign off (runs S12 and S13), and the README gives the run behind each figure.
+The README says which runs sign off each revision and level, from which commit, and what is still open.
 
 Deliverables
 ------------
 
-We hand over revisions A0 and B0, each with the views below. B0 changes only metal and via layers of the
-slice, so its die and pins are those of A0. ``make`` builds every view of A0, and ``make signoff`` builds
-both levels from a clean checkout, runs the sign-off command on each and then the project's own checks.
+Two revisions are handed over, A0 and B0, each at both levels. ``make signoff`` builds all four from a
+clean checkout, runs the sign-off command whole on each, runs the project's own checks, and then gathers
+the views into one folder a revision and level (``make handoff`` gathers them again from the runs that
+are there):
 
-========  =========================================================  ==========================================
-View      ``mcr_slice``                                              ``mcr_top``
-========  =========================================================  ==========================================
-Netlist   ``final.v`` of ``route-slice``                             ``final.v`` of ``route-top``
-GDS       ``gds-slice``                                              ``gds-top``, with the slice's GDS merged
-LEF       ``views-slice``                                            ``views-top``
-Liberty   ``views-slice``, one view each at SS, FF and TT            ``views-top``, one view each at SS, FF, TT
-SPEF      ``final.spef`` of ``route-slice``                          ``final.spef`` of ``route-top``
-SDC       ``mcr_slice_func.sdc``, ``mcr_slice_shift.sdc``            ``mcr_top_func.sdc``, ``mcr_top_shift.sdc``
-========  =========================================================  ==========================================
+=========================================  ==================================================================
+Folder                                     Contents
+=========================================  ==================================================================
+``build/handoff/A0/mcr_slice/``            A0's slice
+``build/handoff/A0/mcr_top/``              A0's top, with A0's slice in its eight places
+``build/handoff/B0/mcr_slice/``            B0's slice: A0's routed slice with the metal-only ECO
+``build/handoff/B0/mcr_top/``              B0's top: A0's top layout with B0's slice in its eight places
+=========================================  ==================================================================
 
-Each timing view is written in a session of its own, with only its corner loaded, from the SDC without a
-driving cell on the inputs, which the view would otherwise count into every arc. The views and netlists
-land in ``build/flow/LEVEL/`` and ``build/flow/LEVEL/views/``. The SDC files are in ``constraints/``. They
-source the sign-off installation's procedure for the mean clock arrival at the port registers, so the
-chip's timing run must read it as well.
+Each folder holds, for its level ``LEVEL``:
+
+===============================  ========================================================================
+File                             Contents
+===============================  ========================================================================
+``LEVEL.gds``                    the layout; the top's has the slice's GDS merged in
+``LEVEL.v``                      the routed netlist
+``LEVEL.lef``                    abstract LEF
+``LEVEL_ss.lib``, ``_tt``,       timing view at SS, TT and FF, each written in a session of its own with
+``_ff``                          only its corner loaded, from the SDC without a driving cell on the inputs
+``LEVEL_SS.spef``, ``_TT``,      the SPEF of each corner that sign-off times, from the level's sign-off
+``_FF``                          run. ASAP7 has one set of extraction rules, so the three are equal.
+``LEVEL_func_SS.sdc`` ...        the standalone SDC of each mode (``func``, ``shift``) and corner
+``spares.csv``, ``spares.txt``   the spare-cell map
+``MANIFEST.txt``                 generated: every file with its size and hash, the commit, and the
+                                 sign-off run that judged the level, with a mark on any file whose hash
+                                 differs from what that run read
+===============================  ========================================================================
+
+B0's slice views are written from B0's routed slice by the same script as A0's. B0's top is A0's top
+database, DEF and netlist unchanged, with B0's slice GDS merged and its views written through B0's slice
+views.
+
+Standalone SDC
+--------------
+
+The committed SDC (``constraints/LEVEL_MODE.sdc``) finds each clock's reference register, the one nearest
+the mean clock arrival at the port registers, with a procedure of the sign-off installation. The hand-off
+SDC needs none of it. Each is written after the committed SDC is read on the database and the SPEF that
+the level's sign-off run wrote, the SPEF of the folder, one corner a session (``make handoff-sdc``): clocks, uncertainty, derates, drivers, loads, case analysis and
+exceptions as plain SDC commands, every object named, each port delay with its reference pin written out,
+and the committed file's comments, the reasons of the exceptions among them. Sign-off's session of a corner
+takes the register nearest that corner's mean, so there is one file a mode and corner: read the file of
+the corner being timed. One register for all three corners put the top's ``cfg_clk`` ports up to 1.23 ps
+off sign-off's figures, and files written from the flow's own extraction took another register than
+sign-off at some corners (run H1). The reference registers are right for the delivered SPEF: timed with
+another extraction of the same layout, the port checks can move by about a picosecond.
+
+``make check-handoff-sdc`` (and ``check-handoff-sdc-B0``) times each level at SS and FF in both modes with
+the hand-off SDC on sign-off's own database and SPEF, and with the committed SDC as a control, and
+compares every endpoint's slack, the worst setup and hold slack and the output ports' checks with
+sign-off's, within 0.5 ps. In run H1 both levels of A0 gave sign-off's slack on every endpoint to
+0.00 ps. The release run M2 wrote B0's files the same way, and the slices' files of both revisions again gave
+their release runs' slack on every endpoint to 0.00 ps; the tops were not compared again (see the README).
+
+Revision B0
+-----------
+
+B0 is a metal-only change of the slice, made with its spare cells (``eco/b0.patch`` for the RTL and bench,
+``flow/mcr_slice/eco_b0.tcl`` for the layout):
+
+- Change 1, full members only: a copy whose copy entry has bit 36 set is dropped when the packet's P_Key
+  is of limited membership (``k[15]`` is 0), counted with the partition drops, and sets status bit 4.
+- Change 2, zero-count flag: slice status bit 5 (register ``a = 0x080`` of each slice, write 1 to clear)
+  is set when a descriptor's group lookup reads a valid entry with a copy count of 0. It reads 0 in A0.
+
+No port changes, and the die, pins, power grid and placement are A0's; the top is A0's in every layer.
+B0 uses 12 of the slice's 1,504 spare cells (3 for change 1, 9 for change 2, among them one flop) and
+routes 37 nets again. The new status flop joins scan chain 9 of the slice behind ``entry_key[41]``, so that
+chain is one flop longer in B0, and the top's chain 9 eight flops longer. The timing views of B0's slice
+are its own, and the chip's timing must read B0's views with B0's netlist.
 
 Die and pins
 ------------
@@ -42,32 +97,6 @@ south edge of the die with 5.454 um channels, so slice ``s`` spans x = 3.888 + 1
 top's own logic and the east-west buses, and a strip of four rows below them (y = 1.08 to 2.16 um) holds
 one buffer for each stream port and spare cells. The channels and the margins beside the slices carry
 hard placement blockages.
-
-=======================================================  ==========================================
-View      ``mcr_slice``                                              ``mcr_top``
-========  =========================================================  ==========================================
-Netlist   ``final.v`` of ``route-slice``                             ``final.v`` of ``route-top``
-GDS       ``gds-slice``                                              ``gds-top``, with the slice's GDS merged
-LEF       ``views-slice``                                            ``views-top``
-Liberty   ``views-slice``, one view each at SS, FF and TT            ``views-top``, one view each at SS, FF, TT
-SPEF      ``final.spef`` of ``route-slice``                          ``final.spef`` of ``route-top``
-SDC       ``mcr_slice_func.sdc``, ``mcr_slice_shift.sdc``            ``mcr_top_func.sdc``, ``mcr_top_shift.sdc``
-========  =========================================================  ==========================================
-
-Each timing view is written in a session of its own, with only its corner loaded, from the SDC without a
-driving cell on the inputs, which the view would otherwise count into every arc. The views and netlists
-land in ``build/flow/LEVEL/`` and ``build/flow/LEVEL/views/``. The SDC files are in ``constraints/``. They
-source the sign-off installation's procedure for the mean clock arrival at the port registers, so the
-chip's timing run must read it as well.
-
-Die and pins
-------------
-
-The outline was derived again from run P1 (see the plan, section "Floorplan"). The die is 955.8 x 191.16 um
-(5:1) with a core margin of 1.08 um. The eight slices, each 114.642 x 168.48 um, stand along the south edge
-with 5.022 um channels, so slice ``s`` spans x = 1.728 + 119.664 s to 116.370 + 119.664 s um. The band above
-them (y = 169.56 to 190.08 um) holds the top's own logic and the east-west buses. The channels and the
-margins beside the slices carry hard placement blockages.
 
 =======================================================  =====  ==================================================
 Interface                                                Edge   Position
@@ -91,31 +120,63 @@ Layer  Slice                                               Top
 =====  ==================================================  ==================================================
 M1     cell pins, follow-pin rails                         cell pins, follow-pin rails
 M2     signals, follow-pin rails                           signals, follow-pin rails
-M3-M4  signals                                             signals
-M5     signals, power straps (also over the SRAMs)         signals, power straps
-M6     signals, power straps, which are its supply pins    signals, power straps
-M7     not used                                            signals between the power stacks
-M8     not used                                            power straps, 1.6 um at 10.8 um pitch
-M9     not used                                            power straps, 1.6 um at 10.8 um pitch, supply pins
+M3-M4  signals; pins on M3 (north, south) and M4 (west,    signals; pins on M4 (west, east)
+       east)
+M5     signals, pins (north, south), power straps of       signals, pins (north, south), power straps of
+       0.12 um at 2.16 um pitch, also over the SRAMs       0.12 um at 2.16 um pitch in the band
+M6     signals, power straps of 0.288 um at 4.32 um        signals, pins (west, east), power straps of
+       pitch, which are its supply pins                    0.288 um at 4.32 um pitch
+M7     not used                                            signals and pins (north, south) between power
+                                                           straps of 0.544 um at 5.376 um pitch
+M8     not used                                            power straps of 2.0 um at 6.48 um pitch
+M9     not used                                            power straps of 2.0 um at 6.48 um pitch, the
+                                                           supply pins
 =====  ==================================================  ==================================================
 
-Signals use M1 to M7, and the router starts signal wires at M2. M8 and M9 carry power only, over the whole
-die, so no layer is left free for chip wires over the block.
+Pitches are those of one rail; VDD and VSS straps alternate. Signals use M2 to M7, and M1 holds the cells'
+pins only. M8 and M9 carry power only, over the whole die, so no layer is left free for chip wires over the
+block.
 
 Power
 -----
 
-The top's supply pins are its M9 straps. We assume flip-chip bumps of 16 um at a 50 um pitch for each rail,
-landing on M9: four rows of 39 bumps, VDD and VSS alternating 25 um apart along each row, centred on the
-die. The top's IR analysis feeds the grid at those points only, on the straps under each bump
-(``signoff/mcr_top.bumps.toml``, generated from the floorplan by ``make bump-sources``). Stacked vias take each rail
-from M9 through M8 and M7 to the slices' M6 straps and the band's grid. A sparser bump map than this needs a
-new IR analysis.
+The top's supply pins are its M9 straps. The analysis assumes flip-chip bumps of 16 um at a 50 um pitch for
+each rail, landing on M9: four rows of 39 bumps, VDD and VSS alternating 25 um apart along each row, centred
+on the die (156 bumps). The top's IR analysis feeds the grid at those points only, on the straps under each
+bump (``signoff/mcr_top.bumps.toml``, generated from the floorplan by ``make bump-sources``). M7 straps
+carry each rail from the M8 and M9 straps down onto the slices' M6 straps and the band's grid. A sparser
+bump map than this needs a new IR analysis.
 
-The static drop limit is 3% per rail. Because the drops of the two levels add, it is shared as 0.5% in
-the slice, from its M6 supply pins to its cells, and 2.5% in the top, from the bumps to the slice pins and
-the band's cells. The SRAM power is an estimate, 4 mW per 256x34 and 6 mW per 256x64, and the SRAMs alone
-draw about 1.45 W/mm2 over a slice. The slice's drop is 0.244% (run S12) and the top's 1.36% from the bump points (run S13).
+The static drop limit is 3% a rail. Because the drops of the two levels add, it is shared as 0.5% in the
+slice, from its M6 supply pins to its cells, and 2.5% in the top, from the bumps to the slice pins and the
+band's cells. The SRAM power is an estimate, 4 mW per 256x34 and 6 mW per 256x64. The slice's drop is 0.244% (VSS) in both revisions (M2), and the
+top's 1.360% / 1.288% from the bump points in A0 (S13) and 1.36% / 1.29% in B0 (S19).
+
+Spare cells
+-----------
+
+Each revision and level has a spare-cell map in its hand-off folder, generated from the routed DEF by
+``scripts/spare_map.py`` (``make spare-maps``): ``spares.csv`` lists every spare instance with its master,
+kind (gate or flop), placement origin and orientation, and for B0 whether it is used and by which change;
+``spares.txt`` gives the totals by kind and master, the share of cell area and the worst distance from any
+point of the die to a spare flop and to a spare gate. ``runs/spares_mcr_slice.png`` and
+``runs/spares_mcr_top.png`` show them over the layout.
+
+=====================  ==========  ======  =========================  ==================================
+Level                  Flops       Gates   Share of cell area         Worst distance to a spare flop
+=====================  ==========  ======  =========================  ==================================
+``mcr_slice``, A0      166         1,338   2.54%                      20.26 um in the slice
+``mcr_slice``, B0      165 free    1,327   2.52% free                 20.26 um in the slice
+``mcr_top`` (A0, B0)   165         1,419   4.02% of the top's cells   24.26 um over the die, with the
+                                                                      slices' free spares
+=====================  ==========  ======  =========================  ==================================
+
+Spares stand in units of one flop, its tie cell and a set of gates (INVx1, NAND2x1, NOR2x1, AOI21x1,
+OAI21x1, AO22x1, XOR2x1), spread over the rows, with their inputs tied low and their outputs open. A later
+metal-only change should take, for each new function, the unit nearest the cells it joins (the map gives
+each unit's place), prefer a free flop of the same unit for a new register, take no spare that the map
+marks as used, and start from the last revision's routed database, so that the map of that revision is
+the one to read. The new flop must be stitched into the scan chain of its neighbours, as B0's was.
 
 Clocks, modes and resets
 ------------------------
@@ -154,7 +215,8 @@ Port budgets
 ------------
 
 The budgets are the top's sign-off limits, written into its SDC as input and output delays. Each counts
-from the mean clock arrival at the port's registers, with a minimum of 0 ps, a BUFx4 driver on every input
+from the clock arrival at the reference register nearest the mean of the port registers (see "Standalone
+SDC"), with a minimum of 0 ps, a BUFx4 driver on every input
 and 4 fF on every output. The last column, the clock period less the budget and the setup uncertainty, is
 what the block keeps for its own part of the path.
 
@@ -188,9 +250,9 @@ shift.
   ``cfg_clk`` flops.
 
 Each slice ends its 16 chains in lockup latches that open at the falling edge, and the top ends chains 16
-to 18 the same way, so chains 0 to 15 hold eight latches each. No chain mixes clocks or ends on a synchronizer's first stage. Chains are
-stitched by location after placement, from each flop's inverting output, so the chain order and polarity
-must be taken from the delivered netlist.
+to 18 the same way, so chains 0 to 15 hold eight latches each. No chain mixes clocks or ends on a
+synchronizer's first stage. Chains are stitched by location after placement, from each flop's inverting
+output, so the chain order and polarity must be taken from the delivered netlist of each revision.
 
 Register port
 -------------
@@ -210,15 +272,47 @@ Address                              Contents                                   
 ``0x8000 + 0x1000 s + a``            register ``a`` of slice ``s``, as below
 ``a = 0x000 + i``                    partition-table entry ``i`` (16 entries)              RW
 ``a = 0x040 + sl``                   SL-to-VL entry                                        RW
-``a = 0x080``, ``0x081``             slice status (bit 5 reserved for B0), diagnostic      W1C, RW
+``a = 0x080``, ``0x081``             slice status (bit 5 in B0), diagnostic                W1C, RW
 ``a = 0x090`` to ``0x096``           slice counters                                        RO
 ``a = 0x400 + g``                    group-table entry ``g``                               RW
 ``a = 0x800 + 2i``, ``0x801 + 2i``   copy-table entry ``i``, lower word staged, upper      RW
                                      word commits
 ===================================  ====================================================  =======
 
+Figures of the final runs
+-------------------------
+
+Each figure names the run that gave it. M2 is the release run from a clean clone, S13 the last whole run
+of A0's top and S19 B0's top's first whole run, stopped before its DRC, SDC audits and record had ended
+(the README, section "Status"). The outline goals are 19,900 um2 for the slice and 202,000 um2 for the
+top; M2's slice runs judged the slice's, and no completed top run has judged the top's yet.
+
+=============================  ==================  ==================  ==================  ==================
+Figure                         A0 slice            B0 slice            A0 top              B0 top
+=============================  ==================  ==================  ==================  ==================
+Sign-off verdict               PASS (M2, release)  PASS (M2, release)  PASS (S13)          none (S19 stopped)
+Setup slack, SS (0.909 ns)     +33.3 ps (M2)       +34.4 ps (M2)       +34.6 ps (S13)      +34.6 ps (S19)
+Hold slack, FF                 +8.4 ps (M2)        +8.3 ps (M2)        +8.8 ps (S13)       +8.8 ps (S19)
+Die area                       19,323 um2 (M2)     19,323 um2 (M2)     196,377 um2 (S13)   196,377 um2
+Power at the workload (TT)     64.2 mW (M2)        64.2 mW (M2)        524.2 mW (S13)      check passed (S19)
+Static IR drop, worst rail     0.244% VSS (M2)     0.244% VSS (M2)     1.360% VDD (S13)    1.36% VDD (S19)
+=============================  ==================  ==================  ==================  ==================
+
+Flat timing across the hierarchy, with the slice netlist and SPEF of the revision in all eight places:
+
+======  ======  ===============  ===============  ===============  ===============  =================
+Mode    Corner  A0 setup (F2)    A0 hold (F2)     B0 setup (F3)    B0 hold (F3)     Worst skew A0/B0
+======  ======  ===============  ===============  ===============  ===============  =================
+func    SS      +35.9 ps         +26.6 ps         +36.4 ps         +26.6 ps         +25.2 / +25.2 ps
+func    FF      +196.4 ps        +8.7 ps          +196.5 ps        +8.7 ps          +10.0 / +10.0 ps
+shift   SS      +698.9 ps        +26.6 ps         +698.4 ps        +26.6 ps         +24.9 / +24.9 ps
+shift   FF      +799.9 ps        +8.7 ps          +801.0 ps        +8.7 ps          +10.0 / +10.0 ps
+======  ======  ===============  ===============  ===============  ===============  =================
+
+The worst skew is that of slice 4's port registers against its neighbours', within the 30 ps allowance.
+
 Open items
 ----------
 
 The README lists what is closed and what is open, with the run behind each figure, and
-``signoff/pending`` lists each sign-off item that still fails, with its figure and cause.
+``signoff/pending`` lists each sign-off item that is still open, with its figure and cause.
