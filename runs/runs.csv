@@ -52,3 +52,10 @@ S13,mcr_top,whole sign-off run (commit b42944f),34.6,0.0,8.8,,0,39248,4887.2,SIG
 M1,mcr_top,make signoff from a clean checkout (commit f5f06b2),34.6,0.0,8.8,,0,39248,4887.2,both levels SIGNOFF PASS and every own check passes; figures equal to S12 S13 and F2
 S15,mcr_slice,B0 whole sign-off run on E1,34.4,0.0,8.3,,0,40659,7394.7,28 checks pass; record fails: runs/signoff.csv had no row for mcr_slice-b0
 S16,mcr_slice,B0 whole sign-off run on E1 with --record,34.4,0.0,8.3,,0,40659,7394.7,SIGNOFF PASS mcr_slice-b0; 28 checks
+V1,mcr_slice,B0 own equivalence proof (make b0-equiv),,,,,,,,EQUIVALENT in 147 s with the ECO's status flop named as B0's synthesis names status[5] (commit 2a3193d); change-2 bad case refused with a difference and change-1 case with no answer
+H1,mcr_top,hand-off SDC timed against sign-off (both levels),,,,,,,,every endpoint equals sign-off's slack to 0.00 ps at SS and FF in both modes once written from sign-off's extraction one file a corner (commit a0e3c58)
+M2,mcr_slice,release run make release in a clean clone (commit a0e3c58),33.3,0.0,8.4,,0,40659,7394.7,SIGNOFF PASS under the release bars; 29 checks; figures equal to S12
+M2,mcr_slice,release run of mcr_slice-b0 (commit a0e3c58),34.4,0.0,8.3,,0,40659,7394.7,SIGNOFF PASS under the release bars; 30 checks; figures equal to S16
+M2,mcr_top,release run of mcr_top (commit a0e3c58),,,,,,,,no verdict: killed by the kernel for memory at 27 min beside mcr_top-b0 and twice stopped after; every check that ended passed
+S19,mcr_top,first whole run of mcr_top-b0 with --record in the release clone (commit a0e3c58),34.6,0.0,8.8,,,39248,4887.2,stopped before DRC audits and record ended; every ended check passed but frozen (open tool row); IR 1.36% / 1.29%
+F3,mcr_top,flat timing of B0 on M2's mcr_slice-b0 and S19 (OpenSTA),36.4,0.0,8.7,,,,,PASS at SS and FF in both modes; worst skew +25.2 ps (slice 4 against its neighbours at SS)
