@@ -38,7 +38,7 @@ What did not
 
    ``runs/signoff.csv`` had no row of ``mcr_top-b0``, and the command takes ``--record`` only in a run of
    its own, not beside ``--release``. Its first whole run was made at once in the clone, with
-   ``--record`` and without the release bars (run S19). The Makefile now says so.
+   ``--record`` and without the release bars (run S19, stopped before its end). The Makefile now says so.
 
 2. A0's top under the release bars was killed by the kernel for want of memory after 27 minutes, with
    every check that had ended passing (lock, size, design, structure, equiv, crossings, coverage, bench,
