@@ -382,10 +382,15 @@ include scripts/spare_map.mk
 # run of your own"), so a configuration is released only once a whole run has recorded its row.
 SIGNOFF_OUT      := build/signoff
 SIGNOFF_JOBS     ?= 6
+# A top run goes alone among the runs (SIGNOFF_TOP_LOCK), beside only the own checks.
+SIGNOFF_TOP_JOBS ?= 8
 SIGNOFF_FLAGS    ?=
 SIGNOFF_PARALLEL ?= 4
 SIGNOFF_RECORD   ?=
 SIGNOFF_LOGS     := build/signoff-logs
+# A top run holds its lock for its whole length, so that no two top runs go side by side, also with
+# a run started by hand or from another clone that names the same lock.
+SIGNOFF_TOP_LOCK ?= build/signoff-top.lock
 
 .PHONY: signoff release signoff-slice signoff-top own-checks views signoff-graph signoff-verdicts
 .PHONY: build-a0-slice build-a0-top build-b0-slice build-b0-top
@@ -395,8 +400,9 @@ SIGNOFF_LOGS     := build/signoff-logs
 views: gds-slice views-slice gds-top views-top
 
 # $(1): configuration, $(2): output folder, $(3): name in the logs
+# $(4): a lock file that the run holds, if any, $(5): threads, if not SIGNOFF_JOBS
 signoff_run = mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/$(3).status; echo "sign-off run of $(3)"; \
-              status=0; signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) $(if $(filter $(3),$(SIGNOFF_RECORD)),--record) \
+              status=0; $(if $(4),flock $(4)) signoff run $(1) -j $(or $(5),$(SIGNOFF_JOBS)) $(SIGNOFF_FLAGS) $(if $(filter $(3),$(SIGNOFF_RECORD)),--record) \
                   --out $(2) > $(SIGNOFF_LOGS)/$(3).log 2>&1 || status=$$?; \
               echo $$status > $(SIGNOFF_LOGS)/$(3).status; tail -1 $(SIGNOFF_LOGS)/$(3).log
 
@@ -434,16 +440,16 @@ signoff-a0-slice: build-a0-slice
 	@$(call signoff_run,signoff/mcr_slice.toml,$(SIGNOFF_OUT)/mcr_slice,mcr_slice)
 
 signoff-a0-top: signoff-a0-slice build-a0-top
-	@$(call signoff_run,signoff/mcr_top.toml,$(SIGNOFF_OUT)/mcr_top,mcr_top)
+	@$(call signoff_run,signoff/mcr_top.toml,$(SIGNOFF_OUT)/mcr_top,mcr_top,$(SIGNOFF_TOP_LOCK),$(SIGNOFF_TOP_JOBS))
 
 signoff-b0-slice: build-b0-slice
 	@$(call signoff_run,signoff/mcr_slice_b0.toml,$(B0_OUT)/mcr_slice,mcr_slice-b0)
 
 # The command's own process of a top run holds about 16 GB, and two top runs side by side with the
 # own checks took the machine's 47 GB (run M2, where the kernel killed A0's top run), so B0's top runs
-# after A0's.
+# after A0's, and both hold SIGNOFF_TOP_LOCK.
 signoff-b0-top: signoff-b0-slice build-b0-top signoff-a0-top
-	@$(call signoff_run,signoff/mcr_top_b0.toml,$(B0_OUT)/mcr_top,mcr_top-b0)
+	@$(call signoff_run,signoff/mcr_top_b0.toml,$(B0_OUT)/mcr_top,mcr_top-b0,$(SIGNOFF_TOP_LOCK),$(SIGNOFF_TOP_JOBS))
 
 # OWN CHECKS
 A0_OWN_CHECKS := check-spares check-targets check-ir-split flat-timing check-netlist-sims equiv-slice equiv-top \
