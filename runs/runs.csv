@@ -59,3 +59,4 @@ M2,mcr_slice,release run of mcr_slice-b0 (commit a0e3c58),34.4,0.0,8.3,,0,40659,
 M2,mcr_top,release run of mcr_top (commit a0e3c58),,,,,,,,no verdict: killed by the kernel for memory at 27 min beside mcr_top-b0 and twice stopped after; every check that ended passed
 S19,mcr_top,first whole run of mcr_top-b0 with --record in the release clone (commit a0e3c58),34.6,0.0,8.8,,,39248,4887.2,stopped before DRC audits and record ended; every ended check passed but frozen (open tool row); IR 1.36% / 1.29%
 F3,mcr_top,flat timing of B0 on M2's mcr_slice-b0 and S19 (OpenSTA),36.4,0.0,8.7,,,,,PASS at SS and FF in both modes; worst skew +25.2 ps (slice 4 against its neighbours at SS)
+S20,mcr_top,whole run of mcr_top-b0 with --record (commit af31e11; layout of a0e3c58),34.6,0.0,8.8,,0,39248,4887.2,SIGNOFF OPEN: 29 passed; open: frozen (tool row); goals pass (196377 um2); record row written; IR split 1.600% / 1.532% PASS

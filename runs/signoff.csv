@@ -45,3 +45,19 @@ mcr_top,setup_slack_ns,0.034595
 mcr_top,synth_cells,22454
 mcr_top,timed_endpoints,35375
 mcr_top,wire_length_um,528867
+mcr_top-b0,bench_copy_gap_cycles,0
+mcr_top-b0,bench_cycles,17977
+mcr_top-b0,bench_egress_gbps,563.3
+mcr_top-b0,cell_area_um2,4887.16
+mcr_top-b0,core_area_um2,193813
+mcr_top-b0,die_area_um2,196377
+mcr_top-b0,excepted_endpoints,371
+mcr_top-b0,exceptions,17
+mcr_top-b0,hold_slack_ns,0.008812
+mcr_top-b0,max_delays_ns,0.909
+mcr_top-b0,period_ns,0.909
+mcr_top-b0,power_mw,524.214
+mcr_top-b0,setup_slack_ns,0.034595
+mcr_top-b0,synth_cells,22454
+mcr_top-b0,timed_endpoints,35375
+mcr_top-b0,wire_length_um,528867
