@@ -373,7 +373,7 @@ include scripts/spare_map.mk
 # Both revisions at both levels. A0's slice and top are built to GDS and views, B0's slice by the
 # ECO script on A0's routed slice, and B0's top as A0's with B0's slice. Each of the four is run
 # whole through the sign-off command, a slice before its top, whose levels check reads the slice's
-# run. The project's own checks of each revision follow its top's run. Independent parts run side
+# run. The own checks of both revisions follow the two top runs. Independent parts run side
 # by side, and a run or check that fails still lets the rest go on, so that every miss is seen; the
 # target fails at the end if anything did. SIGNOFF_FLAGS passes --record or --release to each run,
 # and the runs that SIGNOFF_RECORD names (mcr_slice, mcr_top, mcr_slice-b0, mcr_top-b0) also get
@@ -382,15 +382,16 @@ include scripts/spare_map.mk
 # run of your own"), so a configuration is released only once a whole run has recorded its row.
 SIGNOFF_OUT      := build/signoff
 SIGNOFF_JOBS     ?= 6
-# A top run goes alone among the runs (SIGNOFF_TOP_LOCK), beside only the own checks.
+# Threads of each top run: their single-threaded SDC audits and DRC set their length.
 SIGNOFF_TOP_JOBS ?= 8
 SIGNOFF_FLAGS    ?=
 SIGNOFF_PARALLEL ?= 4
 SIGNOFF_RECORD   ?=
 SIGNOFF_LOGS     := build/signoff-logs
-# A top run holds its lock for its whole length, so that no two top runs go side by side, also with
-# a run started by hand or from another clone that names the same lock.
-SIGNOFF_TOP_LOCK ?= build/signoff-top.lock
+# A top run holds this lock file for its whole length, if one is named, so that a top run started by
+# hand or from another clone that names the same file does not go beside it. The two top runs of
+# make signoff go side by side.
+SIGNOFF_TOP_LOCK ?=
 
 .PHONY: signoff release signoff-slice signoff-top own-checks views signoff-graph signoff-verdicts
 .PHONY: build-a0-slice build-a0-top build-b0-slice build-b0-top
@@ -445,10 +446,12 @@ signoff-a0-top: signoff-a0-slice build-a0-top
 signoff-b0-slice: build-b0-slice
 	@$(call signoff_run,signoff/mcr_slice_b0.toml,$(B0_OUT)/mcr_slice,mcr_slice-b0)
 
-# The command's own process of a top run holds about 16 GB, and two top runs side by side with the
-# own checks took the machine's 47 GB (run M2, where the kernel killed A0's top run), so B0's top runs
-# after A0's, and both hold SIGNOFF_TOP_LOCK.
-signoff-b0-top: signoff-b0-slice build-b0-top signoff-a0-top
+# A top run takes about three hours at the command's version 1.6d, most of it in its single-threaded
+# SDC audits and its DRC (runs S20 and M3), so the two top runs go side by side. Two top runs with the
+# own checks beside them took the machine's 47 GB (run M2, where the kernel killed A0's top run); two
+# with only the flat timing and B0's early checks beside them peaked at 43 GB (run M3). So the own
+# checks and the hand-off checks of both revisions wait for both top runs.
+signoff-b0-top: signoff-b0-slice build-b0-top
 	@$(call signoff_run,signoff/mcr_top_b0.toml,$(B0_OUT)/mcr_top,mcr_top-b0,$(SIGNOFF_TOP_LOCK),$(SIGNOFF_TOP_JOBS))
 
 # OWN CHECKS
@@ -459,10 +462,10 @@ A0_OWN_SETTINGS := SPARES_SLICE_DEF=$(mcr_slice_DIR)/final.def SPARES_TOP_DEF=$(
 B0_OWN_CHECKS := b0-equiv test-b0-equiv b0-scan-sim b0-xcheck b0-top-scan-sim b0-top-xcheck b0-gds-compare b0-top-unchanged \
                  check-spares-b0 check-targets-b0 check-ir-split-b0 flat-timing-b0
 
-own-checks-a0: signoff-a0-top
+own-checks-a0: signoff-a0-top signoff-b0-top
 	@$(call own_checks,own-a0,$(A0_OWN_CHECKS),$(A0_OWN_SETTINGS))
 
-own-checks-b0: signoff-b0-top
+own-checks-b0: signoff-a0-top signoff-b0-top
 	@$(call own_checks,own-b0,$(B0_OWN_CHECKS))
 
 own-checks: route-slice eco-top
@@ -470,10 +473,10 @@ own-checks: route-slice eco-top
 
 # The hand-off SDC of each revision is timed against its runs' own figures once its top has run,
 # beside the own checks; the A0 part also shows the comparison refusing its kept bad cases.
-handoff-checks-a0: signoff-a0-top
+handoff-checks-a0: signoff-a0-top signoff-b0-top
 	@$(call own_checks,handoff-a0,check-handoff-sdc test-handoff-sdc)
 
-handoff-checks-b0: signoff-b0-top
+handoff-checks-b0: signoff-a0-top signoff-b0-top
 	@$(call own_checks,handoff-b0,check-handoff-sdc-B0)
 
 signoff-graph: signoff-a0-slice signoff-a0-top signoff-b0-slice signoff-b0-top own-checks-a0 own-checks-b0 \
