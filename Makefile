@@ -448,9 +448,10 @@ signoff-b0-slice: build-b0-slice
 
 # A top run takes about three hours at the command's version 1.6d, most of it in its single-threaded
 # SDC audits and its DRC (runs S20 and M3), so the two top runs go side by side. Two top runs with the
-# own checks beside them took the machine's 47 GB (run M2, where the kernel killed A0's top run); two
-# with only the flat timing and B0's early checks beside them peaked at 43 GB (run M3). So the own
-# checks and the hand-off checks of both revisions wait for both top runs.
+# own checks beside them took the machine's 47 GB (run M2, where the kernel killed A0's top run), and
+# so did two with only the flat timing beside them, in the first hour of B0's (run M3, where the
+# kernel killed the flat timing). So the own checks and the hand-off checks of both revisions wait for
+# both top runs.
 signoff-b0-top: signoff-b0-slice build-b0-top
 	@$(call signoff_run,signoff/mcr_top_b0.toml,$(B0_OUT)/mcr_top,mcr_top-b0,$(SIGNOFF_TOP_LOCK),$(SIGNOFF_TOP_JOBS))
 
