@@ -149,8 +149,9 @@ bump map than this needs a new IR analysis.
 
 The static drop limit is 3% a rail. Because the drops of the two levels add, it is shared as 0.5% in the
 slice, from its M6 supply pins to its cells, and 2.5% in the top, from the bumps to the slice pins and the
-band's cells. The SRAM power is an estimate, 4 mW per 256x34 and 6 mW per 256x64. The slice's drop is 0.244% (VSS) in both revisions (M2), and the
-top's 1.360% / 1.288% from the bump points in A0 (S13) and 1.36% / 1.29% in B0 (S19).
+band's cells. The SRAM power is an estimate, 4 mW per 256x34 and 6 mW per 256x64. The slice's drop is 0.244% (VSS) in both revisions (M2, M3), and the
+top's 1.360% / 1.288% from the bump points in both (A0 in S13 and M3, B0 in S20); together 1.600% on VDD
+and 1.532% on VSS in both revisions (``make check-ir-split`` on M3, ``check-ir-split-b0`` on S20).
 
 Spare cells
 -----------
@@ -282,20 +283,19 @@ Address                              Contents                                   
 Figures of the final runs
 -------------------------
 
-Each figure names the run that gave it. M2 is the release run from a clean clone, S13 the last whole run
-of A0's top and S19 B0's top's first whole run, stopped before its DRC, SDC audits and record had ended
-(the README, section "Status"). The outline goals are 19,900 um2 for the slice and 202,000 um2 for the
-top; M2's slice runs judged the slice's, and no completed top run has judged the top's yet.
+Each figure names the run that gave it. M3 is the release run from a clean clone and S20 B0's top's
+whole run with its record (the README, section "Status"). The outline goals are 19,900 um2 for the slice
+and 202,000 um2 for the top; every whole run of M3 and S20 judged them, and they pass.
 
 =============================  ==================  ==================  ==================  ==================
 Figure                         A0 slice            B0 slice            A0 top              B0 top
 =============================  ==================  ==================  ==================  ==================
-Sign-off verdict               PASS (M2, release)  PASS (M2, release)  PASS (S13)          none (S19 stopped)
-Setup slack, SS (0.909 ns)     +33.3 ps (M2)       +34.4 ps (M2)       +34.6 ps (S13)      +34.6 ps (S19)
-Hold slack, FF                 +8.4 ps (M2)        +8.3 ps (M2)        +8.8 ps (S13)       +8.8 ps (S19)
-Die area                       19,323 um2 (M2)     19,323 um2 (M2)     196,377 um2 (S13)   196,377 um2
-Power at the workload (TT)     64.2 mW (M2)        64.2 mW (M2)        524.2 mW (S13)      check passed (S19)
-Static IR drop, worst rail     0.244% VSS (M2)     0.244% VSS (M2)     1.360% VDD (S13)    1.36% VDD (S19)
+Sign-off verdict               PASS (M3, release)  PASS (M3, release)  PASS (M3, release)  OPEN: frozen (S20)
+Setup slack, SS (0.909 ns)     +33.3 ps (M3)       +34.4 ps (M3)       +34.6 ps (M3)       +34.6 ps (S20)
+Hold slack, FF                 +8.4 ps (M3)        +8.3 ps (M3)        +8.8 ps (M3)        +8.8 ps (S20)
+Die area                       19,323 um2 (M3)     19,323 um2 (M3)     196,377 um2 (M3)    196,377 um2 (S20)
+Power at the workload (TT)     64.2 mW (M3)        64.2 mW (M3)        524.2 mW (M3)       524.2 mW (S20)
+Static IR drop, worst rail     0.244% VSS (M3)     0.244% VSS (M3)     1.360% VDD (M3)     1.360% VDD (S20)
 =============================  ==================  ==================  ==================  ==================
 
 Flat timing across the hierarchy, with the slice netlist and SPEF of the revision in all eight places:

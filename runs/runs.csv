@@ -60,3 +60,6 @@ M2,mcr_top,release run of mcr_top (commit a0e3c58),,,,,,,,no verdict: killed by 
 S19,mcr_top,first whole run of mcr_top-b0 with --record in the release clone (commit a0e3c58),34.6,0.0,8.8,,,39248,4887.2,stopped before DRC audits and record ended; every ended check passed but frozen (open tool row); IR 1.36% / 1.29%
 F3,mcr_top,flat timing of B0 on M2's mcr_slice-b0 and S19 (OpenSTA),36.4,0.0,8.7,,,,,PASS at SS and FF in both modes; worst skew +25.2 ps (slice 4 against its neighbours at SS)
 S20,mcr_top,whole run of mcr_top-b0 with --record (commit af31e11; layout of a0e3c58),34.6,0.0,8.8,,0,39248,4887.2,SIGNOFF OPEN: 29 passed; open: frozen (tool row); goals pass (196377 um2); record row written; IR split 1.600% / 1.532% PASS
+M3,mcr_slice,release run of mcr_slice (clean clone; commit af31e11),33.3,0.0,8.4,,0,40659,7394.7,SIGNOFF PASS under the release bars; 29 checks; figures equal to M2 and S12
+M3,mcr_slice,release run of mcr_slice-b0 (clean clone; commit af31e11),34.4,0.0,8.3,,0,40659,7394.7,first try killed by the kernel for memory at 24 min; run again by its make target: SIGNOFF PASS under the release bars; 30 checks
+M3,mcr_top,release run of mcr_top (clean clone; commit af31e11 then e920247),34.6,0.0,8.8,,0,39248,4887.2,SIGNOFF PASS under the release bars; 30 checks; goals (196377 um2) and record pass; 2 h 43 min
