@@ -71,7 +71,7 @@ B0's top (started 21:22 at commit e920247) reported at 46 s, as the release bars
     ERROR frozen       0 of 1 items passed, 46 s
             error run: frozen.start is the final layout itself [open: tool: ...]
 
-B0TOP_END
+B0's top had not ended at this commit.
 
 Own checks
 ----------
@@ -117,9 +117,9 @@ A0's when run again after A0's top had ended; both rewrote their committed table
 The hand-off SDC files of both revisions and levels were written from the four runs' databases and
 extractions while the tops ran (``make handoff-sdc``, 1,824 s at a low priority).
 
-HANDOFF_TAIL
+The hand-off SDC comparisons of M3's runs and the hand-off folders had not ended at this commit.
 
 Duration
 --------
 
-From 18:11 to the end of A0's top at 23:24 and of its own checks at 23:41. DURATION_TAIL
+From 18:11 to the end of A0's top at 23:24 and of its own checks at 23:41. B0's top and the checks after it had not ended at this commit.
