@@ -67,8 +67,9 @@ another extraction of the same layout, the port checks can move by about a picos
 the hand-off SDC on sign-off's own database and SPEF, and with the committed SDC as a control, and
 compares every endpoint's slack, the worst setup and hold slack and the output ports' checks with
 sign-off's, within 0.5 ps. In run H1 both levels of A0 gave sign-off's slack on every endpoint to
-0.00 ps. The release run M2 wrote B0's files the same way, and the slices' files of both revisions again gave
-their release runs' slack on every endpoint to 0.00 ps; the tops were not compared again (see the README).
+0.00 ps. The release run M3 wrote the files of both revisions and levels the same way from its four
+runs, and each gave its run's slack on every endpoint to 0.00 ps (51,122 endpoints of A0's slice and
+35,368 of A0's top in ``func``, at SS and FF).
 
 Revision B0
 -----------

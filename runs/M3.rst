@@ -71,7 +71,17 @@ B0's top (started 21:22 at commit e920247) reported at 46 s, as the release bars
     ERROR frozen       0 of 1 items passed, 46 s
             error run: frozen.start is the final layout itself [open: tool: ...]
 
-B0's top had not ended at this commit.
+It ran to its end at 00:15 (2 hours 53 minutes)::
+
+    SIGNOFF FAIL mcr_top-b0 (not signed off): 30 passed; failed: frozen; not applicable: antenna, rebuilt,
+    faults
+    figures: ... synth_cells=22454 die_area_um2=1.9638e+05 cell_area_um2=4887.2 power_mw=524.21
+             setup_slack_ns=0.034595 hold_slack_ns=0.008812 timed_endpoints=35375 ...
+
+Every check but ``frozen`` passed, ``goals`` and ``record`` (18 of 18, against S20's row) among them;
+its figures equal S20's and A0's. Where its time went: the checks up to ``routing`` at 82 minutes, DRC at
+161 minutes, and the SDC audits at 173 minutes (its DRC windows at a lower priority until A0's top
+ended at 23:24).
 
 Own checks
 ----------
@@ -117,9 +127,46 @@ A0's when run again after A0's top had ended; both rewrote their committed table
 The hand-off SDC files of both revisions and levels were written from the four runs' databases and
 extractions while the tops ran (``make handoff-sdc``, 1,824 s at a low priority).
 
-The hand-off SDC comparisons of M3's runs and the hand-off folders had not ended at this commit.
+Once each top had ended, by their make targets, the checks that read the tops' runs::
+
+    23:24:22 check-ir-split passed 14 s
+    23:52:32 check-handoff-sdc passed 715 s        (A0: every endpoint of 51,122 in the slice and 35,368
+                                                    in the top equal to sign-off's to 0.00 ps, SS and
+                                                    FF, both modes, and the output ports)
+    23:53:35 test-handoff-sdc passed 63 s          (both kept bad cases refused)
+    23:55:36 handoff-A0-mcr_slice handoff-A0-mcr_top passed 121 s
+    00:15:14 check-ir-split-b0 passed 11 s         (1.600% / 1.532%, as on S20)
+    00:28:13 check-handoff-sdc-B0 passed 779 s     (B0: 51,126 and 35,368 endpoints, the same)
+    00:28:35 handoff-B0-mcr_slice handoff-B0-mcr_top passed 22 s
+
+The manifests::
+
+    manifest: A0 mcr_slice: 17 files, run mcr_slice (release run, PASS)
+    manifest: A0 mcr_top: 17 files, run mcr_top (release run, PASS)
+    manifest: B0 mcr_slice: 17 files, run mcr_slice-b0 (release run, PASS)
+    manifest: B0 mcr_top: 17 files, run mcr_top-b0 (release run, FAIL)
+
+They say "with uncommitted changes": the build redraws the committed layout pictures in ``runs/``,
+which the clone then holds as changed files (the same pixels, other bytes).
 
 Duration
 --------
 
-From 18:11 to the end of A0's top at 23:24 and of its own checks at 23:41. B0's top and the checks after it had not ended at this commit.
+From 18:11 to 00:15, when B0's top ended, and 00:28 for the checks after it: about six and a half
+hours, beside S20 for its first three. It is not the figure of a ``make signoff`` in one go: one slice
+run ran twice, the graph waited 40 minutes on S20's lock before it was stopped, and the own checks ran
+at the lowest priority beside the tops. Its parts give the length of one: builds 16 minutes, a slice
+run about an hour beside the other, a top run about 2 hours 45 minutes beside the other top, and the
+own and hand-off checks about 35 minutes after them, about 4 hours 40 minutes in all. Since M3 the
+graph runs the two top runs side by side and the own checks after both, as M3's parts ran; it has not
+been run whole.
+
+Against the figures in the README
+---------------------------------
+
+Every figure of M3 equals the one it is compared with: the slices' verdicts and figures those of M2,
+S12 and S16 (setup +33.3 / +34.4 ps, hold +8.4 / +8.3 ps, 64.2 mW, IR 0.244%, die 19,323 um2), A0's top
+those of S13 (setup +34.6 ps, hold +8.8 ps, 524.2 mW, IR 1.360% / 1.288%, die 196,377 um2) and B0's top
+those of S20; the flat timing of both revisions F2's and F3's tables byte for byte; the IR split
+1.600% / 1.532% in both revisions; the hand-off SDC 0.00 ps on every endpoint as in H1. Two verdicts
+are new: A0's top under the release bars (PASS) and B0's top under them (FAIL, ``frozen``).
