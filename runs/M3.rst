@@ -147,7 +147,7 @@ The manifests::
     manifest: B0 mcr_top: 17 files, run mcr_top-b0 (release run, FAIL)
 
 They say "with uncommitted changes": the build redraws the committed layout pictures in ``runs/``,
-which the clone then holds as changed files (the same pixels, other bytes).
+which the clone then holds as changed files (ImageMagick's compare counts 0 differing pixels in each of the three).
 
 Duration
 --------
