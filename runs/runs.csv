@@ -64,3 +64,7 @@ M3,mcr_slice,release run of mcr_slice (clean clone; commit af31e11),33.3,0.0,8.4
 M3,mcr_slice,release run of mcr_slice-b0 (clean clone; commit af31e11),34.4,0.0,8.3,,0,40659,7394.7,first try killed by the kernel for memory at 24 min; run again by its make target: SIGNOFF PASS under the release bars; 30 checks
 M3,mcr_top,release run of mcr_top (clean clone; commit af31e11 then e920247),34.6,0.0,8.8,,0,39248,4887.2,SIGNOFF PASS under the release bars; 30 checks; goals (196377 um2) and record pass; 2 h 43 min
 M3,mcr_top,release run of mcr_top-b0 (clean clone; commit e920247),34.6,0.0,8.8,,0,39248,4887.2,SIGNOFF FAIL under the release bars: 30 passed; failed: frozen (its tool row is an error under the release bars); goals and record pass; 2 h 53 min
+M4,mcr_slice,release run of mcr_slice (make release in one go; clean clone; commit 3672f55),33.3,0.0,8.4,,0,40659,7394.7,SIGNOFF PASS under the release bars; 29 checks; figures equal to M3; 48 min
+M4,mcr_slice,release run of mcr_slice-b0 (make release in one go; clean clone; commit 3672f55),34.4,0.0,8.3,,0,40659,7394.7,SIGNOFF PASS under the release bars; 30 checks; figures equal to M3; 51 min
+M4,mcr_top,release run of mcr_top (make release in one go; clean clone; commit 3672f55),34.6,0.0,8.8,,0,39248,4887.2,SIGNOFF PASS under the release bars; 30 checks; goals and record pass; 2 h 59 min beside B0's top
+M4,mcr_top,release run of mcr_top-b0 (make release in one go; clean clone; commit 3672f55),34.6,0.0,8.8,,0,39248,4887.2,SIGNOFF FAIL under the release bars: 30 passed; failed: frozen (its tool row); goals and record pass; 2 h 50 min; whole make release 263 min with every own check passed
