@@ -67,9 +67,9 @@ another extraction of the same layout, the port checks can move by about a picos
 the hand-off SDC on sign-off's own database and SPEF, and with the committed SDC as a control, and
 compares every endpoint's slack, the worst setup and hold slack and the output ports' checks with
 sign-off's, within 0.5 ps. In run H1 both levels of A0 gave sign-off's slack on every endpoint to
-0.00 ps. The release run M3 wrote the files of both revisions and levels the same way from its four
-runs, and each gave its run's slack on every endpoint to 0.00 ps (51,122 endpoints of A0's slice and
-35,368 of A0's top in ``func``, at SS and FF).
+0.00 ps. The release runs M3 and M4 wrote the files of both revisions and levels the same way from
+their four runs, and each gave its run's slack on every endpoint to 0.00 ps (51,122 endpoints of A0's
+slice, 51,126 of B0's, and 35,368 of the top in ``func``, at SS and FF).
 
 Revision B0
 -----------
@@ -150,9 +150,9 @@ bump map than this needs a new IR analysis.
 
 The static drop limit is 3% a rail. Because the drops of the two levels add, it is shared as 0.5% in the
 slice, from its M6 supply pins to its cells, and 2.5% in the top, from the bumps to the slice pins and the
-band's cells. The SRAM power is an estimate, 4 mW per 256x34 and 6 mW per 256x64. The slice's drop is 0.244% (VSS) in both revisions (M2, M3), and the
-top's 1.360% / 1.288% from the bump points in both (A0 in S13 and M3, B0 in S20); together 1.600% on VDD
-and 1.532% on VSS in both revisions (``make check-ir-split`` on M3, ``check-ir-split-b0`` on S20).
+band's cells. The SRAM power is an estimate, 4 mW per 256x34 and 6 mW per 256x64. The slice's drop is 0.244% (VSS) in both revisions (M2, M3, M4), and the
+top's 1.360% / 1.288% from the bump points in both (A0 in S13, M3 and M4, B0 in S20, M3 and M4); together 1.600% on VDD
+and 1.532% on VSS in both revisions (``make check-ir-split`` and ``check-ir-split-b0`` on M4; on M3 and S20 before).
 
 Spare cells
 -----------
@@ -284,19 +284,20 @@ Address                              Contents                                   
 Figures of the final runs
 -------------------------
 
-Each figure names the run that gave it. M3 is the release run from a clean clone and S20 B0's top's
-whole run with its record (the README, section "Status"). The outline goals are 19,900 um2 for the slice
-and 202,000 um2 for the top; every whole run of M3 and S20 judged them, and they pass.
+Each figure names the run that gave it. M4 is the release run, ``make release`` in one go from a clean
+clone, and S20 B0's top's whole run with its record (the README, section "Status"); M4's figures equal
+those of the earlier release run M3 and of S20. The outline goals are 19,900 um2 for the slice and
+202,000 um2 for the top; every whole run of M3, M4 and S20 judged them, and they pass.
 
 =============================  ==================  ==================  ==================  ==================
 Figure                         A0 slice            B0 slice            A0 top              B0 top
 =============================  ==================  ==================  ==================  ==================
-Sign-off verdict               PASS (M3, release)  PASS (M3, release)  PASS (M3, release)  OPEN: frozen (S20)
-Setup slack, SS (0.909 ns)     +33.3 ps (M3)       +34.4 ps (M3)       +34.6 ps (M3)       +34.6 ps (S20)
-Hold slack, FF                 +8.4 ps (M3)        +8.3 ps (M3)        +8.8 ps (M3)        +8.8 ps (S20)
-Die area                       19,323 um2 (M3)     19,323 um2 (M3)     196,377 um2 (M3)    196,377 um2 (S20)
-Power at the workload (TT)     64.2 mW (M3)        64.2 mW (M3)        524.2 mW (M3)       524.2 mW (S20)
-Static IR drop, worst rail     0.244% VSS (M3)     0.244% VSS (M3)     1.360% VDD (M3)     1.360% VDD (S20)
+Sign-off verdict               PASS (M4, release)  PASS (M4, release)  PASS (M4, release)  FAIL: frozen (M4, release)
+Setup slack, SS (0.909 ns)     +33.3 ps (M4)       +34.4 ps (M4)       +34.6 ps (M4)       +34.6 ps (S20)
+Hold slack, FF                 +8.4 ps (M4)        +8.3 ps (M4)        +8.8 ps (M4)        +8.8 ps (S20)
+Die area                       19,323 um2 (M4)     19,323 um2 (M4)     196,377 um2 (M4)    196,377 um2 (S20)
+Power at the workload (TT)     64.2 mW (M4)        64.2 mW (M4)        524.2 mW (M4)       524.2 mW (S20)
+Static IR drop, worst rail     0.244% VSS (M4)     0.244% VSS (M4)     1.360% VDD (M4)     1.360% VDD (S20)
 =============================  ==================  ==================  ==================  ==================
 
 Flat timing across the hierarchy, with the slice netlist and SPEF of the revision in all eight places:
