@@ -460,7 +460,8 @@ A0_OWN_CHECKS := check-spares check-targets check-ir-split flat-timing check-net
                  check-bump-sources
 A0_OWN_SETTINGS := SPARES_SLICE_DEF=$(mcr_slice_DIR)/final.def SPARES_TOP_DEF=$(mcr_top_DIR)/final.def \
                    TARGETS_REPORT=final_figures.txt NETLIST_STAGE=final
-B0_OWN_CHECKS := b0-equiv test-b0-equiv b0-scan-sim b0-xcheck b0-top-scan-sim b0-top-xcheck b0-gds-compare b0-top-unchanged \
+B0_OWN_CHECKS := b0-equiv test-b0-equiv b0-scan-sim b0-xcheck b0-top-scan-sim b0-top-xcheck b0-gds-compare test-b0-gds-compare \
+                 b0-top-unchanged test-b0-top-unchanged \
                  check-spares-b0 check-targets-b0 check-ir-split-b0 flat-timing-b0
 
 own-checks-a0: signoff-a0-top signoff-b0-top

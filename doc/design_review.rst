@@ -404,3 +404,77 @@ worst at slice 0's west SRAM column, about 40 um from the nearest VSS bump.
      - The plan states that a pad joins only its own rail's M9 straps, through V9 from the pad layer, as
        the analysis feeds them.
      - The plan's "Power" section
+
+Review of B0's top configuration
+--------------------------------
+
+The plan's section on revision B0 was changed: the ECO's ``[frozen]`` table stands in the configuration of
+the level that the ECO changes, B0's slice, and B0's top configuration has none, since B0's top is A0's
+top layout with B0's slice merged into its GDS. That change was reviewed with the requirements, the
+changed plan, both B0 sign-off configurations and the make rules that build and check B0's top, before any
+B0 run of the changed configuration; no build or report was read. Seven cases were worked; those that held
+were a change to the slice's RTL or netlist between the two runs (both read the same patched copy, and
+``levels`` requires the same RTL) and a spare flop that changed the slice's ports or views (the slice's
+frozen check keeps its ports, pins and pin order, and the top is timed through B0's views). The faults:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-43
+     - high
+     - The requirements give the ECO "its own sign-off configuration with the same limits, a [frozen] table
+       and its own targets". With the table taken out of B0's top configuration, only B0's slice
+       configuration has one.
+     - Not changed. The ECO's own configuration is B0's slice's, which has the table (against A0's routed
+       slice). At the top, a table was tried from A0's routed top netlist, keeping ports, netlist and clock
+       tree: the command passed it (3 of 3 items, a probe run with its own folder, not kept), but it compares
+       A0's routed netlist with the DEF that it was written from, since B0's top DEF is A0's. The plan and
+       the configuration say so; B0's top is judged whole under the release bars.
+     - mcr_slice-b0's frozen check; make b0-top-unchanged; the release run of B0's top
+   * - DR-44
+     - medium
+     - The own check that stood in compared B0's top DEF and netlist with A0's only after copying A0's files
+       over them again, so its DEF and netlist comparison could not fail, and judged files copied after the
+       run rather than those that the run read.
+     - ``b0-top-unchanged`` no longer copies: it judges B0's top files as they stand. A kept bad case moves
+       one component of B0's top DEF by one site.
+     - test-b0-top-unchanged (the moved component is refused)
+   * - DR-45
+     - medium
+     - Nothing compared the slice cells inside B0's top GDS with the GDS that B0's slice run signed off: the
+       layer comparison with A0's top accepts any metal difference inside the slice.
+     - ``b0-top-unchanged`` also compares the ``mcr_slice`` cell and every cell below it in B0's top GDS with
+       B0's slice GDS, allowing no difference. It showed that the merge reads the kit's cells twice (from
+       the kit's GDS and from the slice's), so each of their texts stands twice at one place; a text counts
+       once there. A kept bad case gives A0's top GDS, which holds A0's slice, in place of B0's.
+     - test-b0-top-unchanged (A0's top GDS is refused with 11 layers differing in mcr_slice)
+   * - DR-46
+     - low
+     - The layer comparison lets M7 to M9 and V6 to V9 differ inside the slice, although the slice keeps
+       them empty.
+     - Not changed: the comparison follows the requirement (metal and via layers only). The slice's routing
+       check holds it to M6 in both revisions, and the slice cells in B0's top now equal B0's slice GDS.
+     - The routing check of mcr_slice-b0; make b0-top-unchanged
+   * - DR-47
+     - low
+     - ``test-b0-top-unchanged`` and ``test-b0-gds-compare`` stood in neither the own checks of B0 nor CI.
+     - Both are among B0's own checks in ``make signoff``.
+     - make signoff (own-b0)
+   * - DR-48
+     - low
+     - B0's top copies whichever A0 top is built; if A0's top were rebuilt after B0's run, B0's hand-off
+       files would change with it.
+     - Not changed: listed as a weakness. ``make signoff`` builds both from one checkout in one make, and
+       ``b0-top-unchanged`` runs after both top runs.
+     - Listed in the README
+   * - DR-49
+     - low
+     - The README and the integration notes still said that B0's top fails ``frozen`` under a pending row.
+     - Rewritten with the change.
+     - README; the integration notes

@@ -573,7 +573,12 @@ Both changes are in the slice, so one metal-only ECO on the slice's routed datab
    scan chain.
 
 The RTL change is a patch in ``eco/``. B0 is proved equivalent to the patched RTL, signed off again at slice
-and top with its frozen table, and compared with A0's GDS layer by layer.
+and top, and compared with A0's GDS layer by layer. Its ``[frozen]`` table stands in the configuration of the
+level that the ECO changes, B0's slice, and compares B0's routed slice with A0's. B0's top is A0's top
+layout with B0's slice merged into its GDS: the ECO changes no cell, pin or wire of the top, so a frozen
+table there could only compare A0's top with itself. B0's top configuration has none; its ``levels``
+check requires B0's slice run to say PASS on the same GDS and RTL, and an own check shows that B0's top
+DEF and netlist equal A0's and that its GDS differs from A0's only inside the slices.
 
 Verification
 ------------

@@ -242,28 +242,50 @@ $(B0_TOP_VIEWS) &: $(B0_TOP_STAMP) $(B0_SLICE_VIEWS) flow/lib/views.tcl
 
 b0-top-views: $(B0_TOP_VIEWS)
 
-b0-top-gds-compare: $(B0_TOP_DIR)/final.gds
-	@$(B0_PYTHON) scripts/compare_gds_layers.py $(mcr_top_DIR)/final.gds $< --tech $(KIT_DIR)/KLayout/asap7.lyt \
-	    --only-in mcr_slice > $(B0_DIR)/top_gds_compare.log 2>&1 || { cat $(B0_DIR)/top_gds_compare.log; exit 1; }
-	@cat $(B0_DIR)/top_gds_compare.log
+# B0'S TOP UNCHANGED
+# The ECO changes no cell, pin or wire of the top; its frozen check is the slice's (B0's slice
+# configuration, against A0's routed slice). These checks show what B0's top run read: they judge
+# B0's top files as they stand, without copying them again. The DEF and netlist must equal A0's;
+# the GDS may differ from A0's top GDS only on metal and via layers inside mcr_slice; and the
+# mcr_slice cell in it, with every cell below it, must be the same as B0's slice GDS, which B0's
+# slice run signed off.
+B0_TOP_CHECK_DIR ?= $(B0_TOP_DIR)
+B0_TOP_CHECK_LOG ?= $(B0_DIR)/top_unchanged.log
+B0_TOP_GDS_LOG   ?= $(B0_DIR)/top_gds_compare.log
+B0_TOP_LAYERS     = $(B0_PYTHON) scripts/compare_gds_layers.py $(1) $(2) --tech $(KIT_DIR)/KLayout/asap7.lyt
 
-# Sign-off's frozen check can't judge B0's top, whose DEF is A0's byte for byte, so this stands in:
-# the top's DEF and netlist equal A0's, and its GDS differs from A0's only inside the slice.
-b0-top-unchanged: $(B0_TOP_STAMP) b0-top-gds-compare
-	@for file in final.def final.v; do \
-	    cmp $(mcr_top_DIR)/$$file $(B0_TOP_DIR)/$$file || { echo "FAIL: B0's top $$file differs from A0's"; exit 1; }; \
+b0-top-gds-compare:
+	@test -f $(B0_TOP_CHECK_DIR)/final.gds || { echo "FAIL: no $(B0_TOP_CHECK_DIR)/final.gds: build B0's top first"; exit 1; }
+	@$(call B0_TOP_LAYERS,$(mcr_top_DIR)/final.gds,$(B0_TOP_CHECK_DIR)/final.gds) --only-in mcr_slice \
+	    > $(B0_TOP_GDS_LOG) 2>&1 || { cat $(B0_TOP_GDS_LOG); exit 1; }
+	@cat $(B0_TOP_GDS_LOG)
+
+b0-top-unchanged: b0-top-gds-compare
+	@for file in final.def final.v final.gds; do \
+	    test -f $(B0_TOP_CHECK_DIR)/$$file || { echo "FAIL: no $(B0_TOP_CHECK_DIR)/$$file: build B0's top first"; exit 1; }; \
 	done
-	@echo "b0 top unchanged: DEF and netlist equal to A0's; GDS differs only inside mcr_slice"
+	@for file in final.def final.v; do \
+	    cmp $(mcr_top_DIR)/$$file $(B0_TOP_CHECK_DIR)/$$file || { echo "FAIL: B0's top $$file differs from A0's"; exit 1; }; \
+	done
+	@$(call B0_TOP_LAYERS,$(B0_LAYOUT_DIR)/final.gds,$(B0_TOP_CHECK_DIR)/final.gds) --same-cell mcr_slice \
+	    > $(B0_TOP_CHECK_LOG) 2>&1 || { cat $(B0_TOP_CHECK_LOG); exit 1; }
+	@cat $(B0_TOP_CHECK_LOG)
+	@echo "b0 top unchanged: DEF and netlist equal to A0's; GDS differs from A0's only inside mcr_slice, whose cells equal B0's slice GDS"
 
-# The comparison must refuse B0's top GDS with one more M7 box in the top cell, outside every slice.
+# Bad cases, each of which must be refused:
+# - B0's top GDS with one more M7 box in the top cell, outside every slice;
+# - B0's top DEF with one component moved by one site;
+# - A0's top GDS in place of B0's, which holds A0's slice and not the one B0's slice run signed off.
+B0_BAD_TOP := $(B0_DIR)/bad/top
 B0_BAD_TOP_GDS := $(B0_DIR)/bad/top_m7_box.gds
 
-test-b0-top-unchanged: $(B0_TOP_DIR)/final.gds
+test-b0-top-unchanged:
+	@test -f $(B0_TOP_DIR)/final.gds || { echo "FAIL: no $(B0_TOP_DIR)/final.gds: build B0's top first"; exit 1; }
 	@mkdir -p $(dir $(B0_BAD_TOP_GDS))
-	@$(B0_PYTHON) -c "import klayout.db as db; layout = db.Layout(); layout.read('$<'); \
+	@$(B0_PYTHON) -c "import klayout.db as db; layout = db.Layout(); layout.read('$(B0_TOP_DIR)/final.gds'); \
 	    layout.top_cell().shapes(layout.layer(70, 0)).insert(db.Box(1000, 1000, 2000, 1080)); \
 	    layout.write('$(B0_BAD_TOP_GDS)')"
-	@if $(B0_PYTHON) scripts/compare_gds_layers.py $(mcr_top_DIR)/final.gds $(B0_BAD_TOP_GDS) --tech $(KIT_DIR)/KLayout/asap7.lyt \
+	@if $(call B0_TOP_LAYERS,$(mcr_top_DIR)/final.gds,$(B0_BAD_TOP_GDS)) \
 	    --only-in mcr_slice > $(B0_DIR)/bad/top_gds_compare.log 2>&1; then \
 	    cat $(B0_DIR)/bad/top_gds_compare.log; echo "FAIL: an M7 box in the top cell passed the comparison"; exit 1; \
 	fi
@@ -271,6 +293,28 @@ test-b0-top-unchanged: $(B0_TOP_DIR)/final.gds
 	    || { cat $(B0_DIR)/bad/top_gds_compare.log; echo "FAIL: the comparison failed without naming M7 outside the slice"; exit 1; }
 	@grep 'OUTSIDE' $(B0_DIR)/bad/top_gds_compare.log
 	@echo "ok: $(B0_BAD_TOP_GDS) refused"
+	@rm -rf $(B0_BAD_TOP) && mkdir -p $(B0_BAD_TOP)/moved $(B0_BAD_TOP)/a0_gds
+	@cp $(B0_TOP_DIR)/final.v $(B0_TOP_DIR)/final.gds $(B0_BAD_TOP)/moved/
+	@awk 'moved == 0 && /^ *- .* \+ (PLACED|FIXED) \( -?[0-9]+ -?[0-9]+ \)/ { \
+	        for (i = 1; i <= NF; i++) if ($$i == "(") { $$(i + 1) += 54; moved = 1; break } } { print }' \
+	    $(B0_TOP_DIR)/final.def > $(B0_BAD_TOP)/moved/final.def
+	@if $(MAKE) --no-print-directory b0-top-unchanged B0_TOP_CHECK_DIR=$(B0_BAD_TOP)/moved \
+	    B0_TOP_CHECK_LOG=$(B0_BAD_TOP)/moved.gds.log B0_TOP_GDS_LOG=$(B0_BAD_TOP)/moved.layers.log > $(B0_BAD_TOP)/moved.log 2>&1; then \
+	    cat $(B0_BAD_TOP)/moved.log; echo "FAIL: a moved component in B0's top DEF passed"; exit 1; \
+	fi
+	@grep -q "FAIL: B0's top final.def differs from A0's" $(B0_BAD_TOP)/moved.log \
+	    || { cat $(B0_BAD_TOP)/moved.log; echo "FAIL: the moved component was refused for another reason"; exit 1; }
+	@echo "ok: B0's top DEF with one component moved refused"
+	@cp $(B0_TOP_DIR)/final.def $(B0_TOP_DIR)/final.v $(B0_BAD_TOP)/a0_gds/
+	@cp $(mcr_top_DIR)/final.gds $(B0_BAD_TOP)/a0_gds/final.gds
+	@if $(MAKE) --no-print-directory b0-top-unchanged B0_TOP_CHECK_DIR=$(B0_BAD_TOP)/a0_gds \
+	    B0_TOP_CHECK_LOG=$(B0_BAD_TOP)/a0_gds.gds.log B0_TOP_GDS_LOG=$(B0_BAD_TOP)/a0_gds.layers.log > $(B0_BAD_TOP)/a0_gds.log 2>&1; then \
+	    cat $(B0_BAD_TOP)/a0_gds.log; echo "FAIL: A0's top GDS passed as B0's"; exit 1; \
+	fi
+	@grep -q "differ in mcr_slice and the cells below it" $(B0_BAD_TOP)/a0_gds.log \
+	    || { cat $(B0_BAD_TOP)/a0_gds.log; echo "FAIL: A0's top GDS was refused for another reason"; exit 1; }
+	@grep "^gds compare: FAIL" $(B0_BAD_TOP)/a0_gds.log
+	@echo "ok: A0's top GDS in place of B0's refused"
 
 # The top's scan shift and reset run with B0's slice netlist in each of the eight places: the top's
 # chains are traced again through B0's slice chains, one flop longer in chain 9.

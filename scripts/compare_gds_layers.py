@@ -1,4 +1,10 @@
-"""Compares two GDS files layer by layer, and fails if a layer other than metal or via differs."""
+"""Compares two GDS files layer by layer, and fails if a layer other than metal or via differs.
+
+With --same-cell NAME it compares only the cell NAME and every cell below it, in both files, and
+fails on any difference in merged geometry, placements or texts: a block's GDS against the same block
+merged into the level above. The merge reads the kit's cells from the kit's GDS and again from the
+block's, and so holds each of their texts twice, at the same place; a text counts once there.
+"""
 
 import argparse
 import re
@@ -57,19 +63,23 @@ def instances(cell):
     return sorted(placed)
 
 
-def texts(cell, index):
-    return sorted(str(shape.text) for shape in cell.shapes(index).each(db.Shapes.STexts))
+def texts(cell, index, distinct=False):
+    found = [str(shape.text) for shape in cell.shapes(index).each(db.Shapes.STexts)]
+    return sorted(set(found) if distinct else found)
 
 
-def compare(before, after):
+def compare(before, after, only_names=None, distinct_texts=False):
     """Returns {(layer, datatype): [(reason, cell)]} for every layer whose shapes differ, with the
-    cell whose own content differs."""
+    cell whose own content differs; only the cells in only_names, if given. With distinct_texts a
+    text that stands twice, at the same place, counts once."""
     differ = {}
     keys_before = layers_of(before)
     keys_after = layers_of(after)
     cache_before = {}
     cache_after = {}
     names = {cell.name for cell in before.each_cell()} | {cell.name for cell in after.each_cell()}
+    if only_names is not None:
+        names &= only_names
     for name in sorted(names):
         cell_before = before.cell(name)
         cell_after = after.cell(name)
@@ -89,10 +99,10 @@ def compare(before, after):
             text_after = []
             if key in keys_before:
                 region_before = db.Region(cell_before.shapes(keys_before[key]))
-                text_before = texts(cell_before, keys_before[key])
+                text_before = texts(cell_before, keys_before[key], distinct_texts)
             if key in keys_after:
                 region_after = db.Region(cell_after.shapes(keys_after[key]))
-                text_after = texts(cell_after, keys_after[key])
+                text_after = texts(cell_after, keys_after[key], distinct_texts)
             if not (region_before ^ region_after).is_empty() or text_before != text_after:
                 differ.setdefault(key, []).append((f"shapes of cell {name}", name))
 
@@ -110,6 +120,17 @@ def compare(before, after):
                 for key in layers:
                     differ.setdefault(key, []).append((f"placements of {child} in {name}", name))
     return differ
+
+
+# The named cell and every cell that it places at any depth, in either file
+def cell_tree(layouts, name):
+    tree = {name}
+    for layout in layouts:
+        cell = layout.cell(name)
+        if cell is None:
+            raise SystemExit(f"compare: no cell {name} in one of the files")
+        tree |= {layout.cell(index).name for index in cell.called_cells()}
+    return tree
 
 
 # The named cells and every cell that only they place, in either file
@@ -135,11 +156,26 @@ def main():
     parser.add_argument("--lowest-metal", type=int, default=1)
     parser.add_argument("--only-in", nargs="+", default=[], metavar="CELL",
                         help="cells inside which every difference must lie")
+    parser.add_argument("--same-cell", metavar="CELL",
+                        help="compare only this cell and the cells below it, allowing no difference")
     args = parser.parse_args()
 
     names = layer_names(args.tech)
     before = read_layout(args.before)
     after = read_layout(args.after)
+    if args.same_cell:
+        tree = cell_tree([before, after], args.same_cell)
+        differ = compare(before, after, tree, distinct_texts=True)
+        for key in sorted(differ):
+            reasons = [reason for reason, _ in differ[key]]
+            more = f" and {len(reasons) - 3} more" if len(reasons) > 3 else ""
+            print(f"gds compare: layer {key[0]}/{key[1]} ({names.get(key, 'not in the layer map')}) differs "
+                  f"in {args.same_cell}: {'; '.join(reasons[:3])}{more}")
+        if differ:
+            print(f"gds compare: FAIL, {len(differ)} layers differ in {args.same_cell} and the cells below it")
+            return 1
+        print(f"gds compare: PASS, {args.same_cell} and the {len(tree) - 1} cells below it are the same in both files")
+        return 0
     differ = compare(before, after)
     outside = 0
     if args.only_in:

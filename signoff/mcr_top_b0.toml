@@ -17,11 +17,14 @@ synth = "build/flow/mcr_top/synth/mcr_top.v"
 def = "build/eco/b0/mcr_top/final.def"
 gds = "build/eco/b0/mcr_top/final.gds"
 
-[frozen]
-start = "build/flow/mcr_top/final.def"
-keep = ["ports", "netlist", "placement", "base_layers", "pins", "outline", "pin_order", "clock_tree"]
-layers = ["V1", "M1", "V2", "M2", "V3", "M3", "V4", "M4", "V5", "M5", "V6", "M6", "V7", "M7", "V8", "M8", "V9", "M9", "Pad"]
-reason = "a metal-only change inside the slice leaves every cell, pin and wire of the top as A0 has them"
+# NO FROZEN TABLE AT THIS LEVEL
+# The ECO changes no cell, pin or wire of the top: its [frozen] table belongs to the configuration of
+# the level that it changes, mcr_slice-b0, which compares B0's routed slice with A0's, and the levels
+# check requires that run to say PASS on the same GDS and RTL. B0's top DEF is A0's, so a table here
+# would compare A0's top with itself: from A0's DEF the command refuses that, and from A0's routed
+# netlist it compares that netlist with the DEF it was written from. make b0-top-unchanged shows that
+# B0's top DEF and netlist equal A0's, that its GDS differs from A0's only inside the slices, and that
+# the slice cells in it equal the GDS that B0's slice run signed off.
 
 # MODES
 [[mode]]
