@@ -190,21 +190,43 @@ $(mcr_slice_DIR)/images/final.png: $(mcr_slice_DIR)/final.odb flow/lib/image.tcl
 	FLOW_DEF=$(mcr_slice_DIR)/final.def FLOW_BLOCK_LEFS= FLOW_IMAGES=$(@D) \
 	$(VIEW) flow/lib/image.tcl > $(mcr_slice_DIR)/images.log 2>&1 || { tail -20 $(mcr_slice_DIR)/images.log; exit 1; }
 
-runs/mcr_slice_route.png: $(mcr_slice_DIR)/final.odb flow/lib/image.tcl
-	FLOW_DEF=$(mcr_slice_DIR)/final.def FLOW_BLOCK_LEFS= FLOW_IMAGES=runs FLOW_IMAGE_NAME=mcr_slice_route \
+# The build draws the routed layout under build/; the committed copies in runs/ change only by
+# make update-runs, run on purpose, so that a build leaves the checkout as it was.
+PICTURES := build/pictures
+
+$(PICTURES)/mcr_slice_route.png: $(mcr_slice_DIR)/final.odb flow/lib/image.tcl
+	@mkdir -p $(@D)
+	FLOW_DEF=$(mcr_slice_DIR)/final.def FLOW_BLOCK_LEFS= FLOW_IMAGES=$(@D) FLOW_IMAGE_NAME=mcr_slice_route \
 	FLOW_IMAGE_WIDTH=800 $(VIEW) flow/lib/image.tcl > $(BUILD)/pictures_route.log 2>&1 \
 	    || { tail -20 $(BUILD)/pictures_route.log; exit 1; }
-	convert $@ -colors 32 PNG8:$@
+	convert $@ -colors 32 -define png:exclude-chunks=date,time PNG8:$@
 
-# PICTURES FOR THE DOCUMENTS
-.PHONY: pictures
+# PICTURES AND TABLES FOR THE DOCUMENTS
+# Run on purpose, never by make signoff: make pictures draws the placed layouts into runs/, and
+# make update-runs copies the routed pictures, the spare maps and the flat-timing tables that the
+# build and the own checks left under build/ into runs/, where the README and the run records
+# point. Each copy names what it came from.
+RUNS_COPIES := $(PICTURES)/mcr_slice_route.png $(PICTURES)/mcr_top_route.png $(PICTURES)/mcr_top_route_detail.png \
+               build/checks/spare_map/pictures/spares_mcr_slice.png build/checks/spare_map/pictures/spares_mcr_top.png \
+               build/checks/flat/flat_timing.csv build/checks/flat_b0/flat_timing_b0.csv
+
+.PHONY: pictures update-runs
+update-runs:
+	@for file in $(RUNS_COPIES); do \
+	    test -f $$file || { echo "update-runs: $$file is missing: build it first"; exit 1; }; \
+	done
+	@for file in $(RUNS_COPIES); do \
+	    if cmp -s $$file runs/$$(basename $$file); then echo "runs/$$(basename $$file): unchanged"; \
+	    else cp $$file runs/; echo "runs/$$(basename $$file): copied from $$file"; fi; \
+	done
+
 pictures: $(mcr_slice_DIR)/2_place.odb $(mcr_top_DIR)/2_place.odb
 	FLOW_DEF=$(mcr_slice_DIR)/2_place.def FLOW_BLOCK_LEFS= FLOW_IMAGES=runs FLOW_IMAGE_NAME=mcr_slice_place \
 	FLOW_IMAGE_WIDTH=800 $(VIEW) flow/lib/image.tcl > $(BUILD)/pictures.log 2>&1
 	FLOW_DEF=$(mcr_top_DIR)/2_place.def FLOW_BLOCK_LEFS="$(mcr_top_BLOCK_LEFS)" FLOW_IMAGES=runs \
 	FLOW_IMAGE_NAME=mcr_top_place FLOW_IMAGE_WIDTH=1600 FLOW_IMAGE_AREA="401 120 581 198.18" \
 	$(VIEW) flow/lib/image.tcl >> $(BUILD)/pictures.log 2>&1
-	for picture in runs/mcr_slice_place*.png runs/mcr_top_place*.png; do convert $$picture -colors 32 PNG8:$$picture; done
+	for picture in runs/mcr_slice_place*.png runs/mcr_top_place*.png; do convert $$picture -colors 32 -define png:exclude-chunks=date,time PNG8:$$picture; done
 
 # TARGETS
 .PHONY: synth-slice floorplan-slice place-slice abstract-slice images-slice
@@ -220,7 +242,7 @@ images-slice:    $(mcr_slice_DIR)/images/2_place.png
 cts-slice:       $(mcr_slice_DIR)/3_cts.odb
 groute-slice:    $(mcr_slice_DIR)/4_groute.odb
 route-slice:     $(mcr_slice_DIR)/final.odb
-gds-slice:       $(mcr_slice_DIR)/final.gds runs/mcr_slice_route.png
+gds-slice:       $(mcr_slice_DIR)/final.gds $(PICTURES)/mcr_slice_route.png
 views-slice:     $(mcr_slice_VIEWS)
 
 synth-top:       $(mcr_top_NETLIST)
@@ -487,15 +509,31 @@ signoff-graph: signoff-a0-slice signoff-a0-top signoff-b0-slice signoff-b0-top o
 # The hand-off folders take the SPEF and the verdict of each level's run, so they come last.
 HANDOFF_PARTS := handoff
 
-# Every run and check leaves its status; a missing one counts as failed.
-SIGNOFF_PARTS := mcr_slice mcr_top mcr_slice-b0 mcr_top-b0 own-a0 own-b0 handoff-a0 handoff-b0 handoff
+# Every run and check leaves its status; a missing one counts as failed. Each run's line gives the
+# command's verdict word as it came, each check's line passed or FAILED, and the last line says
+# whether the design is signed off: every configuration SIGNOFF PASS and every check passing.
+SIGNOFF_RUNS   := mcr_slice mcr_top mcr_slice-b0 mcr_top-b0
+SIGNOFF_CHECKS := own-a0 own-b0 handoff-a0 handoff-b0 handoff
+signoff_summary = python3 scripts/signoff_summary.py $(1) --runs $(SIGNOFF_RUNS) --checks $(SIGNOFF_CHECKS)
+
+.PHONY: test-signoff-summary
 
 signoff-verdicts:
-	@status=0; for part in $(SIGNOFF_PARTS); do \
-	    if [ "$$(cat $(SIGNOFF_LOGS)/$$part.status 2>/dev/null)" = 0 ]; then verdict=passed; else verdict=FAILED; status=1; fi; \
-	    line=$$(grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$$part.log 2>/dev/null | tail -1 | cut -c1-160); \
-	    echo "$$part: $$verdict$${line:+ ($$line)}"; \
-	done; exit $$status
+	@$(call signoff_summary,$(SIGNOFF_LOGS))
+
+# The summary must call the design not signed off when B0's top ends in SIGNOFF OPEN (exit status
+# 0) and every other part passes, and signed off when that run says SIGNOFF PASS instead.
+test-signoff-summary:
+	@mkdir -p build
+	@if $(call signoff_summary,tests/cases/signoff_summary_open) > build/signoff_summary_open.log; then \
+	    cat build/signoff_summary_open.log; echo "FAIL: an OPEN run was summed up as signed off"; exit 1; fi
+	@grep -q '^mcr_top-b0: OPEN ' build/signoff_summary_open.log \
+	    && grep -q '^design NOT signed off: mcr_top-b0 ' build/signoff_summary_open.log \
+	    || { cat build/signoff_summary_open.log; echo "FAIL: the OPEN case's lines"; exit 1; }
+	@tail -2 build/signoff_summary_open.log
+	@$(call signoff_summary,tests/cases/signoff_summary_pass) > build/signoff_summary_pass.log \
+	    || { cat build/signoff_summary_pass.log; echo "FAIL: an all-PASS case was not signed off"; exit 1; }
+	@echo "ok: tests/cases/signoff_summary_open not signed off, tests/cases/signoff_summary_pass signed off"
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS)

@@ -27,4 +27,4 @@ ci-early:
 	signoff run signoff/mcr_slice.toml --early $(mcr_slice_DIR)/2_place.def --out $(SIGNOFF_CI)/mcr_slice-early
 	@$(call ci_timed,$(MAKE) synth-top,the slice's back end and the top's synthesis)
 	signoff run signoff/mcr_top.toml --early $(mcr_top_NETLIST) --out $(SIGNOFF_CI)/mcr_top-early
-	$(MAKE) test-check-ir-split check-bump-sources test-check-bump-sources test-spare-map
+	$(MAKE) test-check-ir-split check-bump-sources test-check-bump-sources test-spare-map test-signoff-summary

@@ -357,4 +357,4 @@ check-ir-split-b0:
 
 flat-timing-b0:
 	@$(MAKE) --no-print-directory flat-timing FLAT_SLICE_OUT=$(B0_OUT)/mcr_slice FLAT_TOP_OUT=$(B0_OUT)/mcr_top \
-	    FLAT_WORK=build/checks/flat_b0 FLAT_CSV=runs/flat_timing_b0.csv FLAT_TARGET=flat-timing-b0
+	    FLAT_WORK=build/checks/flat_b0 FLAT_CSV=build/checks/flat_b0/flat_timing_b0.csv FLAT_TARGET=flat-timing-b0

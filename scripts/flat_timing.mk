@@ -5,7 +5,7 @@
 FLAT_SLICE_OUT ?= build/signoff/mcr_slice
 FLAT_TOP_OUT   ?= build/signoff/mcr_top
 FLAT_WORK      ?= build/checks/flat
-FLAT_CSV       ?= runs/flat_timing.csv
+FLAT_CSV       ?= $(FLAT_WORK)/flat_timing.csv
 FLAT_TARGET    ?= flat-timing
 flat_timing     = FLAT_TIMER='$(TIMER)' python3 scripts/flat_timing.py --slice-out $(FLAT_SLICE_OUT) --top-out $(FLAT_TOP_OUT)
 

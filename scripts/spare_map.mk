@@ -46,22 +46,24 @@ $(SPARE_MAP_B0_TOP) $(SPARE_MAP_B0_TOP:.csv=.txt) &: $(B0_TOP_DIR)/final.def $(S
 SPARE_PICTURE_WIDTH := 800
 SPARE_TOP_DETAIL    := 0 158 200 198.18
 
-runs/spares_mcr_slice.png: $(SPARE_MAP_B0_SLICE) $(B0_LAYOUT_DIR)/final.def
+$(SPARE_MAP_WORK)/pictures/spares_mcr_slice.png: $(SPARE_MAP_B0_SLICE) $(B0_LAYOUT_DIR)/final.def
 	@mkdir -p $(SPARE_MAP_WORK)
 	@$(SPARE_MAP) picture --def $(B0_LAYOUT_DIR)/final.def --lef $(SPARE_MAP_LEFS) --map $(SPARE_MAP_B0_SLICE) \
 	    --width $(SPARE_PICTURE_WIDTH) --title "mcr_slice, revision B0" --out $(SPARE_MAP_WORK)/spares_mcr_slice.png
+	@mkdir -p $(@D)
 	convert $(SPARE_MAP_WORK)/spares_mcr_slice.png -colors 32 -define png:exclude-chunks=date,time PNG8:$@
 
-runs/spares_mcr_top.png: $(SPARE_MAP_A0_TOP) $(mcr_top_DIR)/final.def
+$(SPARE_MAP_WORK)/pictures/spares_mcr_top.png: $(SPARE_MAP_A0_TOP) $(mcr_top_DIR)/final.def
 	@mkdir -p $(SPARE_MAP_WORK)
 	@$(SPARE_MAP) picture --def $(mcr_top_DIR)/final.def --lef $(SPARE_MAP_LEFS) --map $(SPARE_MAP_A0_TOP) \
 	    --width $(SPARE_PICTURE_WIDTH) --detail $(SPARE_TOP_DETAIL) --title "mcr_top, revisions A0 and B0" \
 	    --out $(SPARE_MAP_WORK)/spares_mcr_top.png
+	@mkdir -p $(@D)
 	convert $(SPARE_MAP_WORK)/spares_mcr_top.png -colors 32 -define png:exclude-chunks=date,time PNG8:$@
 
 .PHONY: spare-maps test-spare-map
 
-spare-maps: $(SPARE_MAP_A0_SLICE) $(SPARE_MAP_A0_TOP) $(SPARE_MAP_B0_SLICE) $(SPARE_MAP_B0_TOP) runs/spares_mcr_slice.png runs/spares_mcr_top.png
+spare-maps: $(SPARE_MAP_A0_SLICE) $(SPARE_MAP_A0_TOP) $(SPARE_MAP_B0_SLICE) $(SPARE_MAP_B0_TOP) $(SPARE_MAP_WORK)/pictures/spares_mcr_slice.png $(SPARE_MAP_WORK)/pictures/spares_mcr_top.png
 
 # BAD CASES
 # The map must refuse each kept case with the findings that its .expect file lists, and write no

@@ -58,19 +58,20 @@ $(mcr_top_DIR)/final.gds: $(mcr_top_DIR)/keys/gds.key $(mcr_top_DIR)/final.odb
 	    || { rm -f $@; tail -20 $(mcr_top_DIR)/gds.log; exit 1; }
 	@grep -E "ERROR|WARNING" $(mcr_top_DIR)/gds.log | sort | uniq -c | head -5
 
-runs/mcr_top_route.png: $(mcr_top_DIR)/final.odb flow/lib/image.tcl
-	FLOW_DEF=$(mcr_top_DIR)/final.def FLOW_BLOCK_LEFS="$(mcr_top_BLOCK_LEFS)" FLOW_IMAGES=runs \
+$(PICTURES)/mcr_top_route.png: $(mcr_top_DIR)/final.odb flow/lib/image.tcl
+	@mkdir -p $(@D)
+	FLOW_DEF=$(mcr_top_DIR)/final.def FLOW_BLOCK_LEFS="$(mcr_top_BLOCK_LEFS)" FLOW_IMAGES=$(@D) \
 	FLOW_IMAGE_NAME=mcr_top_route FLOW_IMAGE_WIDTH=1600 FLOW_IMAGE_AREA="401 120 581 198.18" \
 	$(VIEW) flow/lib/image.tcl > $(mcr_top_DIR)/pictures_route.log 2>&1 \
 	    || { tail -20 $(mcr_top_DIR)/pictures_route.log; exit 1; }
-	for picture in runs/mcr_top_route*.png; do convert $$picture -colors 32 PNG8:$$picture; done
+	for picture in $(@D)/mcr_top_route*.png; do convert $$picture -colors 32 -define png:exclude-chunks=date,time PNG8:$$picture; done
 
 .PHONY: cts-top groute-top route-top eco-top gds-top
 cts-top:    $(mcr_top_DIR)/3_cts.odb
 groute-top: $(mcr_top_DIR)/4_groute.odb
 route-top:  $(mcr_top_DIR)/5_route.odb
 eco-top:    $(mcr_top_DIR)/final.odb
-gds-top:    $(mcr_top_DIR)/final.gds runs/mcr_top_route.png
+gds-top:    $(mcr_top_DIR)/final.gds $(PICTURES)/mcr_top_route.png
 
 # TOP HAND-OFF VIEWS
 # As the slice's: an abstract LEF and a timing view a corner, each corner in a session of its own,
