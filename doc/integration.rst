@@ -313,6 +313,30 @@ shift   FF      +799.9 ps        +8.7 ps          +801.0 ps        +8.7 ps      
 
 The worst skew is that of slice 4's port registers against its neighbours', within the 30 ps allowance.
 
+Make targets
+------------
+
+Beyond ``make signoff``, ``make release`` and ``make ci``, these targets run one part at a time:
+
+- A flow stage of ``slice`` or ``top``: ``synth-``, ``floorplan-``, ``place-``, ``cts-``, ``groute-``,
+  ``route-``, ``gds-`` and ``views-``, and ``eco-top`` for the top's repair stage.
+- One configuration's build, run or own checks, as ``make signoff`` runs them: ``build-a0-slice``
+  (``-a0-top``, ``-b0-slice``, ``-b0-top``), ``signoff-a0-slice`` and the like, ``own-checks-a0`` and
+  ``own-checks-b0``.
+- The netlists' equivalence, scan shift and reset runs: ``check-netlists`` and ``check-netlist-sims``
+  (``NETLIST_STAGE=final`` for the routed netlists).
+- The own checks of the layout: ``check-spares``, ``check-targets``, ``check-ir-split`` and
+  ``flat-timing``, each with ``-b0`` for B0, and ``check-bump-sources``.
+- Revision B0: ``b0-sources``, ``b0-function``, ``b0-synth``, ``b0-layout``, ``b0-views``, ``b0-equiv``,
+  ``b0-scan-sim``, ``b0-xcheck``, ``b0-gds-compare``, ``b0-top-gds``, ``b0-top-views``,
+  ``b0-top-scan-sim``, ``b0-top-xcheck`` and ``b0-top-unchanged``.
+- Hand-off: ``spare-maps``, ``handoff-sdc`` and ``check-handoff-sdc`` (``-B0`` for B0).
+- Run on purpose, never by ``make signoff``: ``update-runs`` copies the routed pictures, the spare maps
+  and the flat-timing tables from ``build/`` into ``runs/``, and ``pictures`` draws the placed layouts
+  there.
+
+Each own check has a ``test-`` target that shows it refusing its kept bad case.
+
 Open items
 ----------
 

@@ -1,0 +1,64 @@
+Release history
+===============
+
+The README gives the current release and its verdicts. This page keeps what led to each release: the
+tries before it, the items that stayed open and the machine's load. Each run has its own record in this
+folder and a row in ``runs.csv``.
+
+Release 1.0
+-----------
+
+Release 1.0 stands at commit 3672f55. Its release run is M4, ``make release THREADS=8`` in a fresh clone
+with an empty ``build/``, run in one go and alone on the machine: 263 minutes from the first build to the
+last verdict. Every own and hand-off check passed, and the exit status was non-zero for B0's top alone.
+
+- ``mcr_slice``: SIGNOFF PASS, 29 checks (M4; M3 and M2 before).
+- ``mcr_slice-b0``: SIGNOFF PASS, 30 checks (M4; M3 and M2 before).
+- ``mcr_top``: SIGNOFF PASS, 30 checks, with ``goals`` (the die of 196,377 um2 against 202,000 um2) and
+  ``record`` against S13's figures (M4, 2 h 59 min beside B0's top; M3 before).
+- ``mcr_top-b0``: SIGNOFF FAIL, ``30 passed; failed: frozen`` (M4, 2 h 50 min; M3 before).
+
+B0's top configuration then held a ``[frozen]`` table that started from A0's top DEF. B0's top DEF is
+A0's byte for byte, because the ECO changes only the slice, so the command stopped with "frozen.start is
+the final layout itself". The item stood in ``signoff/pending`` under a 'tool:' row, which made it an
+error under the release bars. It was tried seven times at version 1.6d of the command (alone, in S19,
+S20, M3 and M4, from A0's DEF and from a DEF written again from A0's routed database) with the same
+message. ``make b0-top-unchanged`` stood in for it. Release 1.1 corrects this: the row described the
+configuration's fault, not the command's (see below).
+
+B0's top's first whole run, S20 (``--record``), ended with every check passed but ``frozen``
+(``SIGNOFF OPEN mcr_top-b0 (not signed off): 29 passed; open: frozen``). It wrote the configuration's row
+to ``signoff.csv`` and was the first completed run to judge the top's outline goal (pass).
+
+The builds of M4 gave the layouts of M3 (the DEFs of all four configurations equal byte for byte), and
+every figure equalled M3's and, through it, those of S12, S13, S16 and S20. Earlier tries at the release:
+
+- M2 (commit a0e3c58) gave the slices' verdicts only. The kernel's out-of-memory killer stopped A0's top
+  run when two top runs and the own checks ran side by side.
+- M3 (commits af31e11 and e920247) gave the same verdicts as M4 but was finished part by part, after one
+  slice run was killed for memory beside the builds and S20.
+
+M4's memory, sampled every minute, peaked at 44.2 GB of the machine's 47.2 GB in the first hour of the
+two top runs and stayed near 30 GB after that. The make graph has since run the own checks only after
+both top runs, and ``make signoff`` needs the machine to itself. The durations in M4: builds 11 minutes,
+the slices' runs 48 and 51 minutes beside the top builds, the two top runs 2 h 59 min and 2 h 50 min side
+by side (their DRC took 2 h 37 min each, and the command's single-threaded SDC audits most of the rest),
+and the own and hand-off checks 35 minutes after them. M1, of A0 alone at an earlier version of the
+command, took 2 h 15 min.
+
+Two faults of ``make signoff`` at release 1.0 were found in a clean checkout of a50adc1 and mended for
+1.1: its last lines called a configuration that ended in SIGNOFF OPEN "passed", and the build drew the
+three committed layout pictures again, so that every clean clone held changed files and every hand-off
+manifest said "with uncommitted changes".
+
+Release 1.1
+-----------
+
+B0's top configuration has no ``[frozen]`` table from release 1.1 on. The ECO's frozen check belongs to
+the level that it changes, and ``mcr_slice-b0`` has it, against A0's routed slice. The top's ``levels``
+check requires that run to say PASS on the same GDS and RTL. A table at the top can only compare A0's top
+with itself: from A0's DEF the command refuses it, as above, and from A0's routed netlist (keeping ports,
+netlist and clock tree) a probe run passed it, comparing that netlist with the DEF it was written from.
+The change was reviewed (the design review, "Review of B0's top configuration"), and the review's faults
+strengthened ``make b0-top-unchanged``. It now judges B0's top files as they stand, without copying them
+again, and compares the slice cells in B0's top GDS with the GDS that B0's slice run signed off.
