@@ -284,23 +284,23 @@ Address                              Contents                                   
 Figures of the final runs
 -------------------------
 
-Each figure names the run that gave it. M4 is the release run, ``make release`` in one go from a clean
-clone, and S20 B0's top's whole run with its record (the README, section "Status"); M4's figures equal
-those of the earlier release run M3 and of S20. The outline goals are 19,900 um2 for the slice and
-202,000 um2 for the top; every whole run of M3, M4 and S20 judged them, and they pass.
+Each figure names the run that gave it. M5 is the release run of release 1.1, ``make release`` in one
+go from a clean clone (the README, section "Status"); its figures equal those of M4 and S20. The outline
+goals are 19,900 um2 for the slice and 202,000 um2 for the top, and every whole run of M5 judged them.
 
 =============================  ==================  ==================  ==================  ==================
 Figure                         A0 slice            B0 slice            A0 top              B0 top
 =============================  ==================  ==================  ==================  ==================
-Sign-off verdict               PASS (M4, release)  PASS (M4, release)  PASS (M4, release)  FAIL: frozen (M4, release)
-Setup slack, SS (0.909 ns)     +33.3 ps (M4)       +34.4 ps (M4)       +34.6 ps (M4)       +34.6 ps (S20)
-Hold slack, FF                 +8.4 ps (M4)        +8.3 ps (M4)        +8.8 ps (M4)        +8.8 ps (S20)
-Die area                       19,323 um2 (M4)     19,323 um2 (M4)     196,377 um2 (M4)    196,377 um2 (S20)
-Power at the workload (TT)     64.2 mW (M4)        64.2 mW (M4)        524.2 mW (M4)       524.2 mW (S20)
-Static IR drop, worst rail     0.244% VSS (M4)     0.244% VSS (M4)     1.360% VDD (M4)     1.360% VDD (S20)
+Sign-off verdict               PASS (M5, release)  PASS (M5, release)  PASS (M5, release)  PASS (M5, release)
+Setup slack, SS (0.909 ns)     +33.3 ps (M5)       +34.4 ps (M5)       +34.6 ps (M5)       +34.6 ps (M5)
+Hold slack, FF                 +8.4 ps (M5)        +8.3 ps (M5)        +8.8 ps (M5)        +8.8 ps (M5)
+Die area                       19,323 um2 (M5)     19,323 um2 (M5)     196,377 um2 (M5)    196,377 um2 (M5)
+Power at the workload (TT)     64.2 mW (M5)        64.2 mW (M5)        524.2 mW (M5)       524.2 mW (M5)
+Static IR drop, worst rail     0.244% VSS (M5)     0.244% VSS (M5)     1.360% VDD (M5)     1.360% VDD (M5)
 =============================  ==================  ==================  ==================  ==================
 
-Flat timing across the hierarchy, with the slice netlist and SPEF of the revision in all eight places:
+Flat timing across the hierarchy, with the slice netlist and SPEF of the revision in all eight places
+(M5 gave the same tables):
 
 ======  ======  ===============  ===============  ===============  ===============  =================
 Mode    Corner  A0 setup (F2)    A0 hold (F2)     B0 setup (F3)    B0 hold (F3)     Worst skew A0/B0

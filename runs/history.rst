@@ -62,3 +62,11 @@ netlist and clock tree) a probe run passed it, comparing that netlist with the D
 The change was reviewed (the design review, "Review of B0's top configuration"), and the review's faults
 strengthened ``make b0-top-unchanged``. It now judges B0's top files as they stand, without copying them
 again, and compares the slice cells in B0's top GDS with the GDS that B0's slice run signed off.
+
+Release 1.1 stands at commit dd176f2. Its release run is M5, ``make release THREADS=8`` in a fresh clone
+with an empty ``build/``, alone on the machine: 103 minutes, exit status 0, and ``git status`` clean
+after it. All four configurations said SIGNOFF PASS under the release bars (29, 30, 30 and 30 checks),
+every own and hand-off check passed, and the last line said the design is signed off. The DEFs and
+netlists equal those of commit 3672f55 built again, and its GDS files do too apart from the stream's
+time stamps. The run took 103 minutes against M4's 263 on the earlier machine, with the same versions
+of the command and the tools; the two top runs took 65 and 64 minutes, and memory peaked at 43.1 GB.

@@ -68,3 +68,7 @@ M4,mcr_slice,release run of mcr_slice (make release in one go; clean clone; comm
 M4,mcr_slice,release run of mcr_slice-b0 (make release in one go; clean clone; commit 3672f55),34.4,0.0,8.3,,0,40659,7394.7,SIGNOFF PASS under the release bars; 30 checks; figures equal to M3; 51 min
 M4,mcr_top,release run of mcr_top (make release in one go; clean clone; commit 3672f55),34.6,0.0,8.8,,0,39248,4887.2,SIGNOFF PASS under the release bars; 30 checks; goals and record pass; 2 h 59 min beside B0's top
 M4,mcr_top,release run of mcr_top-b0 (make release in one go; clean clone; commit 3672f55),34.6,0.0,8.8,,0,39248,4887.2,SIGNOFF FAIL under the release bars: 30 passed; failed: frozen (its tool row); goals and record pass; 2 h 50 min; whole make release 263 min with every own check passed
+M5,mcr_slice,release run of mcr_slice (make release in one go; clean clone; commit dd176f2),33.3,0.0,8.4,,0,40659,7394.7,SIGNOFF PASS under the release bars; 29 checks; figures equal to M4; 21 min
+M5,mcr_slice,release run of mcr_slice-b0 (make release in one go; clean clone; commit dd176f2),34.4,0.0,8.3,,0,40659,7394.7,SIGNOFF PASS under the release bars; 30 checks; frozen 14 of 14; figures equal to M4; 21 min
+M5,mcr_top,release run of mcr_top (make release in one go; clean clone; commit dd176f2),34.6,0.0,8.8,,0,39248,4887.2,SIGNOFF PASS under the release bars; 30 checks; goals and record pass; 65 min
+M5,mcr_top,release run of mcr_top-b0 (make release in one go; clean clone; commit dd176f2),34.6,0.0,8.8,,0,39248,4887.2,SIGNOFF PASS under the release bars; 30 checks; no frozen table; levels goals and record pass; 64 min; whole make release 103 min with every own check passed and the design signed off
