@@ -13,6 +13,10 @@ and ``test-b0-gds-compare`` run with their bad cases among B0's own checks; the 
 pictures and tables under ``build/``; the last lines name each run's verdict word and say whether the
 design is signed off. No RTL, constraint, floorplan or layout script changed.
 
+Before the run, the changed configuration was read by ``signoff validate`` (valid) and run with
+``--only lock,frozen,structure,design`` and an output folder of its own on the working checkout's
+build: ``frozen`` N/A ("the configuration freezes nothing"), the other three passed (SIGNOFF PARTIAL).
+
 Verdicts
 --------
 
