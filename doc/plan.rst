@@ -230,10 +230,12 @@ core clears busy and done together once it sees the level low. The ``cfg_clk`` s
 only when the synchronized busy and done levels are both low, after a reset of either domain too, so an
 acknowledge always answers its own request. The synchronizers have no reset, so right after a ``cfg_clk``
 reset they still show what the core is doing. A core reset before the ``cfg_clk`` side has seen done lets
-the core perform the access again after the reset. Every register write is idempotent, so this is harmless:
-the read-data hold register and the copy table's staged lower word have no reset, and a commit does not
-clear the staged word. For the same reason an access that the core finished just before a core reset can be
-acknowledged during it, with its own read data.
+the core perform the access again after the reset. The result is the same, because the read-data hold
+register and the copy table's staged lower word have no reset, and a commit does not clear the staged
+word. For the same reason an access that the core finished just before a core reset can be acknowledged
+during it, with its own read data. The exception is a group-table write or copy-table commit that used the
+diagnostic register's bit 8 or 9: the reset clears that register, so the write performed again stores
+check bits computed from its data.
 
 Slice
 -----
@@ -261,7 +263,8 @@ Memories, behind wrappers ``mcr_sram_256x34`` and ``mcr_sram_256x64``:
    * - ``mcr_pkey_table``
      - ``PKEY_ENTRIES`` partition keys in flops, match
    * - ``mcr_launch``
-     - launch decision, drops and their releases, rewrite fields into a 10-entry FIFO beside the data
+     - launch decision, drops and an 11-entry queue of their releases, rewrite fields into a 10-entry
+       FIFO beside the data
    * - ``mcr_read_request``
      - per-beat ``sb_req_*``, credits, outstanding reads
    * - ``mcr_landing``
@@ -296,6 +299,13 @@ One 64-byte beat a cycle at 1.1 GHz is 563 Gb/s against a 400 Gb/s port. The gap
 one cycle because launch runs up to four copies ahead and depends only on the registered partition match,
 landing space and credits, and because each copy's rewrite fields travel in a 10-entry FIFO beside its data
 rather than in the fetch's look-ahead, which would free them only L + 3 cycles after launch.
+
+A dropped copy takes one launch cycle, so it adds at most one idle cycle. The slice sends one release a
+cycle and a landed release goes first, so the releases of dropped copies wait in a queue of 11 entries.
+While drops wait, each landed release comes from a copy sent before the first of them or from one sent
+since, in a launch cycle that dropped nothing. The first kind are at most ten, because copies that have
+not landed their last beat stay in the 10-entry rewrite FIFO. So at most 11 releases of drops ever wait,
+and a drop never waits for room in the queue.
 
 Floorplan
 ---------

@@ -1,7 +1,7 @@
 --- a/design.json
 +++ b/design.json
-@@ -81,7 +81,8 @@
-       "+test=partition",
+@@ -82,7 +82,8 @@
+       "+test=drops +latency=4",
        "+test=handles",
        "+test=lengths",
 -      "+test=random +seed=3"
@@ -12,8 +12,8 @@
    },
 --- a/designs/mcr_slice.json
 +++ b/designs/mcr_slice.json
-@@ -69,7 +69,8 @@
-       "+test=partition",
+@@ -70,7 +70,8 @@
+       "+test=drops +latency=4",
        "+test=handles",
        "+test=lengths",
 -      "+test=random +seed=3"
@@ -47,7 +47,7 @@
      logic        head_uncorrectable;
      logic        head_match;
  
-@@ -147,8 +141,9 @@
+@@ -153,8 +147,9 @@
      end
  
      // DECISION
@@ -57,7 +57,7 @@
 +    // partition drops.
 +    assign pass = head_match && !head_uncorrectable && (head_pkey_full || !head_full_only);
      assign send = head_valid && pass && req_take && !fifo_full;
-     assign drop = head_valid && !pass && (drop_count != 2'd2);
+     assign drop = head_valid && !pass;
      assign retire = send || drop;
 --- a/rtl/mcr_slice_regs.sv
 +++ b/rtl/mcr_slice_regs.sv
@@ -110,7 +110,7 @@
        local_data = {22'd0, diagnostic_copy, diagnostic_group, 1'b0, diagnostic_check};
 --- a/tb/mcr_ref_model.sv
 +++ b/tb/mcr_ref_model.sv
-@@ -385,6 +385,8 @@
+@@ -391,6 +391,8 @@
            count = entry[18:9];
            if (count > 512)
              count = 512;
@@ -119,7 +119,7 @@
          end
          for (int i = 0; i < count; i++) begin
            int index = (entry[8:0] + i) % 512;
-@@ -411,6 +413,13 @@
+@@ -417,6 +419,13 @@
              dropped++;
              continue;
            end
@@ -135,7 +135,7 @@
              c.id = id;
 --- a/tb/mcr_tb.sv
 +++ b/tb/mcr_tb.sv
-@@ -1061,7 +1061,7 @@
+@@ -1125,7 +1125,7 @@
      end
      write_group(s, 60, 300, copy_checks.size());
  
@@ -144,7 +144,7 @@
      for (int b = 36; b < 57; b++)
        if (entry_of_bit[b] >= 0)
          reg_check(slice_address(s, 12'h801 + 2 * entry_of_bit[b]));
-@@ -1095,6 +1095,78 @@
+@@ -1159,6 +1159,78 @@
      end
    endtask
  
@@ -223,7 +223,7 @@
    task automatic test_backpressure();
      setup_basic();
      random_traffic(descriptors, 1, 3, 1, 66);
-@@ -1687,6 +1759,7 @@
+@@ -1755,6 +1827,7 @@
        "cfg_traffic": test_cfg_traffic();
        "resets": test_resets();
        "random": test_random();

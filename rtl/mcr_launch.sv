@@ -76,11 +76,17 @@ module mcr_launch (
     logic        head_uncorrectable;
     logic        head_match;
 
-    // Dropped copies wait here while landed releases hold the output.
-    logic [1:0]  drop_count;
-    logic [6:0]  drop_first;
-    logic [6:0]  drop_second;
-    logic        drop_out;
+    // Releases of dropped copies wait here while landed releases take the output. While drops wait, a
+    // landed release comes from a copy sent before them, of which the rewrite FIFO holds at most ten,
+    // or from one sent since, in a launch cycle that dropped nothing. So at most eleven ever wait.
+    localparam int DROP_ENTRIES = 11;
+
+    logic [3:0]              drop_count;
+    logic [DROP_ENTRIES-1:0] drop_write;
+    logic [DROP_ENTRIES-1:0] drop_read;
+    logic [6:0]              drop_handle [DROP_ENTRIES];
+    logic [6:0]              drop_head;
+    logic                    drop_out;
 
     // INPUT BUFFER
     // The spare entry takes a copy offered while the head waits, so cf_ready comes from a flop.
@@ -150,7 +156,7 @@ module mcr_launch (
     // Revision A0 ignores the full-only bit.
     assign pass = head_match && !head_uncorrectable;
     assign send = head_valid && pass && req_take && !fifo_full;
-    assign drop = head_valid && !pass && (drop_count != 2'd2);
+    assign drop = head_valid && !pass;
     assign retire = send || drop;
 
     // SENT COPY
@@ -163,29 +169,37 @@ module mcr_launch (
     assign launch_sl = head_sl;
 
     // RELEASES
-    // A landed release takes the output first. Two waiting drops let the launch drop one copy
-    // per cycle without looking at the landed release of the same cycle.
-    assign drop_out = (drop_count != 2'd0) && !landed_valid;
+    // A landed release takes the output first.
+    assign drop_out = (drop_count != 4'd0) && !landed_valid;
 
     always_ff @(posedge core_clk) begin
         if (!rst_n) begin
             drop_count <= '0;
+            drop_write <= DROP_ENTRIES'(1);
+            drop_read <= DROP_ENTRIES'(1);
         end else begin
-            drop_count <= drop_count + 2'(drop) - 2'(drop_out);
+            drop_count <= drop_count + 4'(drop) - 4'(drop_out);
+            if (drop) begin
+                drop_write <= {drop_write[DROP_ENTRIES-2:0], drop_write[DROP_ENTRIES-1]};
+            end
+            if (drop_out) begin
+                drop_read <= {drop_read[DROP_ENTRIES-2:0], drop_read[DROP_ENTRIES-1]};
+            end
         end
     end
 
     always_ff @(posedge core_clk) begin
-        if (drop_out && (drop_count == 2'd2)) begin
-            drop_first <= drop_second;
-        end else if (drop && ((drop_count == 2'd0) || drop_out)) begin
-            drop_first <= head_handle;
+        for (int i = 0; i < DROP_ENTRIES; i++) begin
+            if (drop && drop_write[i]) begin
+                drop_handle[i] <= head_handle;
+            end
         end
     end
 
-    always_ff @(posedge core_clk) begin
-        if (drop && ((drop_count == 2'd1) != drop_out)) begin
-            drop_second <= head_handle;
+    always_comb begin
+        drop_head = '0;
+        for (int i = 0; i < DROP_ENTRIES; i++) begin
+            drop_head = drop_head | (drop_handle[i] & {7{drop_read[i]}});
         end
     end
 
@@ -194,8 +208,8 @@ module mcr_launch (
             rel_valid <= 1'b0;
             rel_handle <= '0;
         end else begin
-            rel_valid <= landed_valid || (drop_count != 2'd0);
-            rel_handle <= landed_valid ? landed_handle : drop_first;
+            rel_valid <= landed_valid || (drop_count != 4'd0);
+            rel_handle <= landed_valid ? landed_handle : drop_head;
         end
     end
 
@@ -213,10 +227,10 @@ module mcr_launch (
     end
 
     // ASSERTIONS
-    a_drop_kept: assert property (@(posedge core_clk) disable iff (!rst_n)
-        (drop_count != 2'd0) && landed_valid |=> (drop_count != 2'd0) && (drop_first == $past(drop_first)));
-    a_drop_count: assert property (@(posedge core_clk) disable iff (!rst_n)
-        drop_count <= 2'd2);
+    a_drop_room: assert property (@(posedge core_clk) disable iff (!rst_n)
+        drop |-> drop_count < 4'(DROP_ENTRIES) || drop_out);
+    a_drop_pointers: assert property (@(posedge core_clk) disable iff (!rst_n)
+        $onehot(drop_write) && $onehot(drop_read));
     a_length_rule: assert property (@(posedge core_clk) disable iff (!rst_n)
         cf_valid |-> cf_length[1:0] == 2'b10);
     a_send_taken: assert property (@(posedge core_clk) disable iff (!rst_n)

@@ -16,6 +16,7 @@ package mcr_ref_pkg;
     bit [3:0]    vl;
     bit [31:0]   seed;          // packet contents
     longint      accept_cycle;
+    int          drops_before;  // copies of the slice dropped since its previous copy, in list order
   } copy_t;
 
   // Entry states after a diagnostic write
@@ -210,6 +211,7 @@ package mcr_ref_pkg;
     int unsigned unpredictable;         // cases the specification leaves open, which tests must avoid
     bit         copy_errors_open [8];   // partition drops on entries that may hold errors: counts left open
     copy_t      expected [8][$];
+    int         drops_since_copy [8];
 
     function new();
       build_vcrc_table();
@@ -219,8 +221,10 @@ package mcr_ref_pkg;
           copy_state[s][i] = ENTRY_CLEAN;
           copy_known[s][i] = 0;
         end
-      for (int s = 0; s < 8; s++)
+      for (int s = 0; s < 8; s++) begin
         staged_lower[s] = '0;
+        drops_since_copy[s] = 0;
+      end
       core_reset();
     endfunction
 
@@ -237,6 +241,7 @@ package mcr_ref_pkg;
           sl2vl[s][i] = '0;
         diagnostic[s] = '0;
         copy_errors_open[s] = 0;
+        drops_since_copy[s] = 0;
         for (int c = 0; c < 7; c++)
           slice_counter[s][c] = 0;
         slice_status[s] = '0;
@@ -374,6 +379,7 @@ package mcr_ref_pkg;
         bit [26:0] entry = group_value[s][group];
         int count = 0;
         bit pass = pkey_match(s, pkey);
+        int dropped_seen = dropped;
         if (group_state[s][group] == ENTRY_CORRECTED) begin
           slice_counter[s][GROUP_CE]++;
           slice_status[s][0] = 1;
@@ -423,10 +429,14 @@ package mcr_ref_pkg;
             c.vl = sl2vl[s][copy_entry[35:32]];
             c.seed = seed;
             c.accept_cycle = cycle;
+            c.drops_before = drops_since_copy[s] + dropped - dropped_seen;
+            drops_since_copy[s] = 0;
+            dropped_seen = dropped;
             expected[s].push_back(c);
             sent++;
           end
         end
+        drops_since_copy[s] += dropped - dropped_seen;
       end
     endfunction
 

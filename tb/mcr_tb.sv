@@ -201,6 +201,9 @@ module mcr_tb;
   longint    beats_sent [8];
   longint    copies_seen [8];
   int        copy_gap_max;
+  bit        drop_gap_check;        // idle cycles between copies against the drops between them
+  int        drop_gaps_checked;     // copies checked that follow dropped copies
+  int        drop_gap_last;
   bit        measure;               // throughput window open
   bit        background;            // traffic generated while tables are written
   bit        background_zero;       // zero-count descriptors only, one a cycle
@@ -485,6 +488,16 @@ module mcr_tb;
               copy_gap_max = gap;
             if (gap > 1)
               fail($sformatf("slice %0d idle %0d cycles between copies (descriptor %0d)", s, gap, c.id));
+          end
+          if (drop_gap_check && last_copy_end[s] >= 0 && c.accept_cycle + 30 <= last_copy_end[s]) begin
+            int gap = int'(cycle - last_copy_end[s] - 1);
+            if (c.drops_before > 0) begin
+              drop_gaps_checked++;
+              drop_gap_last = gap;
+            end
+            if (gap > 1 + c.drops_before)
+              fail($sformatf("slice %0d idle %0d cycles between copies with %0d dropped copies between them (descriptor %0d)",
+                             s, gap, c.drops_before, c.id));
           end
         end else if (rate_check && cycle != last_beat_cycle[s] + 1)
           fail($sformatf("slice %0d idle %0d cycles inside a copy of %0d beats (descriptor %0d beat %0d)",
@@ -948,6 +961,57 @@ module mcr_tb;
     if (late > 0)
       fail($sformatf("slice %0d handle 100 returned %0d cycles after its last beat, %0d beyond the bound",
                      s, return_cycle[100] - last_data_cycle[100], late));
+  endtask
+
+  // Slice s: group 201 lists sixteen one-beat copies, and the next descriptor's copies are dropped
+  // while the sixteen still land, so that the drops' releases meet their landed releases. Group 203
+  // follows with one copy.
+  task automatic drop_run(int s, int group, bit [15:0] pkey);
+    int checked = drop_gaps_checked;
+    send(201, length_for_beats(1), 16'h8123);
+    send(group, length_for_beats(1), pkey);
+    send(203, length_for_beats(1), 16'h8123);
+    wait_idle();
+    if (drop_gaps_checked == checked)
+      $display("slice %0d group %0d, P_Key %04h: no copy followed a drop", s, group, pkey);
+    else
+      $display("slice %0d group %0d, P_Key %04h: %0d idle cycles before the copy after the drops", s, group, pkey,
+               drop_gap_last);
+  endtask
+
+  // Entries 60 to 63 are for full members only, and 64 to 67 hold double errors. The runs drop copies
+  // for the partition check, for uncorrectable entries, in a list of 64, and under a limited P_Key.
+  task automatic drop_runs(int s);
+    for (int i = 0; i < 68; i++) begin
+      bit [56:0] entry = {20'd0, i >= 60 && i < 64, 4'(i % 16), 16'h7800 + 16'(s), 16'h7000 + 16'(s * 256 + i)};
+      if (i >= 64)
+        reg_write(slice_address(s, 12'h081), 32'h200 | 32'(copy_check(entry) ^ 7'h03));
+      write_copy(s, i, entry[15:0], entry[31:16], entry[35:32], entry[36]);
+    end
+    write_pkey(s, 0, 16'h8123);
+    write_group(s, 201, 0, 16);
+    write_group(s, 202, 16, 4);
+    write_group(s, 203, 20, 1);
+    write_group(s, 204, 64, 4);
+    write_group(s, 205, 0, 64);
+    write_group(s, 206, 60, 4);
+    write_group(s, 207, 63, 2);
+    drop_run(s, 202, 16'h8456);
+    drop_run(s, 204, 16'h8123);
+    drop_run(s, 205, 16'h0456);
+    drop_run(s, 206, 16'h0123);
+    drop_run(s, 207, 16'h0123);
+  endtask
+
+  task automatic test_drops();
+    drop_gap_check = 1;
+    drop_runs(0);
+    drop_runs(7);
+    drop_gap_check = 0;
+    if (drop_gaps_checked == 0)
+      fail("no copy after dropped copies was checked");
+    check_counters();
+    check_handles(0, 127);
   endtask
 
   task automatic test_partition();
@@ -1584,6 +1648,9 @@ module mcr_tb;
     taken_count = 0;
     max_outstanding = 0;
     copy_gap_max = 0;
+    drop_gap_check = 0;
+    drop_gaps_checked = 0;
+    drop_gap_last = 0;
     measure = 0;
     mac_stall = 0;
     core_in_reset = 0;
@@ -1681,6 +1748,7 @@ module mcr_tb;
       "seam": test_seam();
       "lengths": test_lengths();
       "partition": test_partition();
+      "drops": test_drops();
       "ecc": test_ecc();
       "backpressure": test_backpressure();
       "handles": test_handles();
