@@ -10,8 +10,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # TEST INPUTS
-# Functional use holds scan_en and scan_mode low: every scan flop takes its functional input, every
-# clock gate follows its own enable, and the resets take their synchronized path.
+# Functional use holds scan_en and scan_mode low: every scan flop takes its functional input and
+# every clock gate follows its own enable. The resets have no test bypass, so scan_mode has no load.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 

@@ -1,8 +1,8 @@
 # OUTLINE
 # Placed cells (synthesized area x 1.15) and the six SRAMs over a core of 50% utilization. The
-# first synthesis gave 5,620 um2 of cells, so the core holds 6,460 + 2,905 um2 at 50%, or about
-# 18,730 um2. The width follows from the top's 5:1 die with a band of about 31 um, which the top's
-# own wiring needs (the plan, "Band height, proposed revision"). The figures are whole sites
+# first synthesis gave 5,520 um2 of cells, so the core holds 6,350 + 2,905 um2 at 50%, or about
+# 18,510 um2. The width follows from the top's 5:1 die with a band of about 31 um, which the top's
+# own wiring needs (the plan, "Band height"). The figures are whole sites
 # (0.054 um, 2,187 of them) and rows (0.27 um, 606 of them).
 set die_width            118.098
 set die_height           163.620

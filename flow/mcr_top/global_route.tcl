@@ -14,11 +14,9 @@ open_top_corners 3_cts $corners
 set_wire_rc -clock -layer M5
 
 # GLOBAL ROUTE
-# Signals on M2 to M7. Over the slices only M7 is free. The band is 20.5 um tall, and
-# the reference counts' logic and the buses along it need nearly every horizontal track there:
-# with the slice's reserves (M2 half, M3 0.3, others 0.15) 58,700 tracks overflowed, with M2 at
-# 0.1 and no other reserve 838, and with no reserve 26, on two columns of gcells. The router gets
-# every track, and the overflow left is reported here and judged before detailed routing.
+# Signals on M2 to M7. Over the slices only M7 is free, and the band above them is 30.78 um tall.
+# The router gets every track. Any overflow left is written to the congestion reports only, and
+# nothing in the flow judges it before detailed routing.
 # Clocks take M5 to M7, as their estimate assumed. On M2 to M7 the routed tree came 150 ps later
 # than estimated at the band's registers, and hold missed by 52 ps at both corners.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M5-$max_routing_layer
