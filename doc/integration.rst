@@ -205,13 +205,18 @@ The surrounding blocks must do the following on a core reset:
   ``free_valid``, a handle that it took before the reset.
 - The shared buffer is reset with the core domain and discards the slices' requests and read data in
   flight. It gives a slice credits only while that slice's ``sb_ready`` is high, because a credit given
-  while it is low is lost, and it holds at most 32 unused credits per slice.
+  while it is low is lost, and the credits given to a slice and not yet used by it never exceed 32.
 - The port MACs are reset with the core domain. ``axis_tvalid`` can fall in the middle of a copy without
   ``axis_tlast``, and the MAC must discard that fragment.
 
+Ingress must send only packets with a GRH (LRH field LNH = 3). The block rewrites the LIDs and SL and
+passes the ICRC on unchanged, and the ICRC covers the LRH when no GRH is present. The block does not check
+LNH.
+
 A register-port reset alone resets only the handshake on ``cfg_clk``. Configuration and traffic are
-untouched. The rules for an access that meets either reset are in the interface specification, sections
-"Core reset alone" and "Register-port reset alone".
+untouched. The register master must be reset with the register port and lower ``cfg_req``, because a
+request still high after the reset is taken as a new access. The rules for an access that meets either
+reset are in the interface specification, sections "Core reset alone" and "Register-port reset alone".
 
 Port budgets
 ------------

@@ -30,7 +30,8 @@ Clocks and resets
    * - ``core_clk``
      - 1.1 GHz (0.909 ns). Every port except the register port is synchronous to it.
    * - ``cfg_clk``
-     - 200 MHz (5.0 ns), asynchronous to ``core_clk``. The register port is synchronous to it.
+     - 200 MHz (5.0 ns), asynchronous to ``core_clk``. The register port is synchronous to it. It may stop
+       at any time. Traffic goes on, and an access waits until the clock runs again.
    * - ``core_rst_n``
      - Core reset, active low, asynchronous. Hold low for at least 16 ``core_clk`` cycles.
    * - ``cfg_rst_n``
@@ -47,7 +48,8 @@ Core reset alone
   handle, and no ``free_valid`` is given for handles taken before it.
 - Partition tables, SL-to-VL tables, status registers, counters and the diagnostic register return to zero.
   Copies in progress are abandoned. ``axis_tvalid`` may fall in the middle of a copy, without ``axis_tlast``.
-- After reset the block writes every group-table entry of every slice as invalid, with correct check bits.
+- After reset the block writes every group-table entry of every slice as zero, which is invalid, with
+  correct check bits.
   This takes 256 cycles. ``desc_ready`` stays low, and register accesses wait, until it ends. The copy
   tables keep their contents.
 - While the core is in reset or initializing, ``desc_ready``, ``free_valid``, ``sb_req_valid`` and
@@ -68,6 +70,8 @@ Register-port reset alone
   performed in part.
 - After the reset the port forwards a new request only once the core has finished any access that it held,
   so an acknowledge always belongs to the request that it answers.
+- The register master must be reset with the register port and lower ``cfg_req``. A request still high
+  after the reset is taken as a new access.
 
 Descriptor interface
 --------------------
@@ -99,10 +103,14 @@ Descriptor interface
 
 The block accepts up to one descriptor per cycle. ``desc_ready`` is low in reset and initialization, while
 any slice's work queue is near full, and for single cycles in which the register port uses a broadcast slot
-to reach a group table.
+to reach a group table. A group-table access asks for a slot, and asks again 16 cycles later if its response
+has not yet returned, so ``desc_ready`` is low for up to two single cycles for each register access to a
+group-table entry.
 
 A packet that the block accepts has a length ``L`` with ``14 <= L <= 4222`` and ``L % 4 == 2`` (whole
 4-byte words of LRH through ICRC, and the VCRC). It is read as ``ceil(L/64)`` beats, at most 66.
+
+Ingress sends only packets with a GRH (LRH field LNH = 3). The block does not check LNH.
 
 An accepted descriptor is checked in this order:
 
@@ -204,6 +212,9 @@ member). A copy that fails enforcement, or whose copy entry has an uncorrectable
 is made for it, its counter counts it, and it releases its share of the handle. Each copy releases its share
 once, either when dropped or when its last beat has been received from the shared buffer.
 
+Every copy's entry is read and checked, also for a copy that fails enforcement. A copy whose entry has an
+uncorrectable error counts only as a copy-table drop (``0x092`` and status bit 3).
+
 In revision B0 a copy whose entry has bit 36 set is also dropped when ``k[15]`` is 0, and counted with the
 partition drops. Bit 36 is taken after SEC-DED correction. Such a drop also sets status bit 4 and is counted
 once at ``0x091``. A copy entry with an uncorrectable error is counted as a copy-table drop whatever its bit 36.
@@ -239,14 +250,15 @@ Shared-buffer read interface (per slice)
      - in
      - The beat.
 
-- The buffer gives no credit while ``sb_ready`` is low, and a credit given then is lost. The buffer may hold
-  at most 32 of the slice's credits unused at any time. The slice sends a request only against a credit.
+- The buffer gives no credit while ``sb_ready`` is low, and a credit given then is lost. Credits given to a
+  slice and not yet used by it never exceed 32. The slice sends a request only against a credit.
 - A copy's requests ask for beats 0 to ``ceil(L/64) - 1`` in order, and a slice's copies are requested in the
   order they are sent.
 - The buffer returns read data in request order, at most one beat per cycle, with no back-pressure. The slice
   never has more reads outstanding than it can land (ten), whatever the read latency.
-- The stated throughput assumes a read latency of 4 to 6 cycles from ``sb_req_valid`` to ``sb_rd_valid``,
-  and a credit in every cycle.
+- The stated throughput assumes one read latency from ``sb_req_valid`` to ``sb_rd_valid``, from 4 to 6
+  cycles and the same for every read, and a credit in every cycle. A latency that varies from read to read
+  can leave idle cycles inside a copy and between copies.
 
 AXI4-Stream output (per slice)
 ------------------------------
@@ -295,10 +307,11 @@ The VCRC is the CRC-16 with polynomial 0x100B, taken least significant bit first
            crc = crc >> 1              otherwise
    vcrc = crc ^ 0xFFFF         byte L-2 = vcrc[7:0], byte L-1 = vcrc[15:8]
 
-Throughput: while the MAC holds ``axis_tready`` high and the buffer grants a credit each cycle with a latency
-of 4 to 6 cycles, each slice sends one beat in every cycle of a copy, and at most one idle cycle between two
-copies. A copy that is dropped may add one idle cycle. Beats held while ``axis_tready`` is low keep their
-values.
+Throughput: while the MAC holds ``axis_tready`` high and the buffer grants a credit each cycle with one
+latency of 4 to 6 cycles for every read, each slice sends one beat in every cycle of a copy, and at most one
+idle cycle between two copies when the second copy's descriptor was accepted at least 30 cycles before the
+last beat of the first. A copy that is dropped may add one idle cycle. Descriptors between them that have no
+copy in the slice add no idle cycle. Beats held while ``axis_tready`` is low keep their values.
 
 Free-handle interface
 ---------------------
@@ -399,7 +412,7 @@ address in ``cfg_addr[11:0]``.
    * - ``0x0100 + h``
      - RO
      - State of handle ``h``: ``[13:0]`` signed reference count, ``[14]`` counted, ``[15]`` busy, ``[16]``
-       free pending.
+       free pending. 0 while the handle is not taken.
 
 .. list-table:: Slice registers (slice address)
    :header-rows: 1
@@ -412,7 +425,8 @@ address in ``cfg_addr[11:0]``.
      - Partition-table entry ``i``, ``i < PKEY_ENTRIES`` (16): ``[15:0]`` P_Key, ``[16]`` valid.
    * - ``0x040 + sl``
      - RW
-     - SL-to-VL entry for SL ``sl``: ``[3:0]`` VL.
+     - SL-to-VL entry for SL ``sl``: ``[3:0]`` VL. An SL must not be mapped to VL 15. The block does not
+       check it.
    * - ``0x080``
      - W1C
      - Status. Bit 0: group-table corrected error. Bit 1: group-table uncorrectable error. Bit 2: copy-table
@@ -458,7 +472,8 @@ address in ``cfg_addr[11:0]``.
        staged lower word.
 
 Counters are 32 bits wide and wrap. Status bits are set by events and cleared by writing 1. A read returns
-table data after SEC-DED correction, and counts no error. Errors are counted only by traffic. The check bits
+table data after SEC-DED correction, and counts no error. An entry with an uncorrectable error reads as
+stored. Errors are counted only by traffic. The check bits
 of a written entry are computed from its data, unless the diagnostic register supplies them.
 
 Where requests meet
@@ -492,8 +507,10 @@ Where requests meet
    * - Core reset during a register access not yet acknowledged
      - The access is performed after the reset and the initialization end,
        against reset values, and then acknowledged. An access that the core had performed but not yet acknowledged may be
-       performed again. Every write is idempotent, so the result is the same. A staged copy-table lower word
-       is kept across the reset, and a commit does not clear it.
+       performed again. The result is the same, except for a group-table write or copy-table commit that
+       used the diagnostic register's bit 8 or 9: the reset clears that register, so when performed again
+       it stores check bits computed from its data. A staged copy-table lower word is kept across the
+       reset, and a commit does not clear it.
    * - Register-port reset during an access
      - See "Register-port reset alone".
    * - An access in the first cycle after either reset ends

@@ -395,7 +395,7 @@ package mcr_ref_pkg;
         for (int i = 0; i < count; i++) begin
           int index = (entry[8:0] + i) % 512;
           bit [56:0] copy_entry = copy_value[s][index];
-          // whether a copy that fails the partition check reads its entry, and counts its errors, is open
+          // the error counts of a copy that fails the partition check are not predicted here
           if (!pass) begin
             if (copy_state[s][index] != ENTRY_CLEAN || !copy_known[s][index])
               copy_errors_open[s] = 1;
