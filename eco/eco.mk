@@ -178,12 +178,19 @@ b0-equiv: $(B0_LAYOUT_DIR)/final.odb $(B0_SYNTH_DIR)/mcr_slice.v
 
 # Each kept case changes one gate of the ECO, and the proof must not pass it. A difference is
 # expected of each; a case that the proof refuses only for want of an answer (exit 2) is printed as
-# a miss, since the check then fails on it without showing why.
+# a miss, since the check then fails on it without showing why. A case names the ECO's gates by
+# their role (eco:ROLE), and the spare that took each role is read from the ECO's log.
 B0_EQUIV_CASES := mcr_slice_b0_equiv_changed_gate mcr_slice_b0_equiv_changed_flag_gate
 
 test-b0-equiv: $(B0_LAYOUT_DIR)/final.odb $(B0_SYNTH_DIR)/mcr_slice.v
+	@mkdir -p $(B0_EQUIV_DIR)
+	@sed -n -E 's/^eco: ([a-z_]+) +[A-Za-z0-9_]+ +(spare_[^ ]+) at .*/s|eco:\1 |\2 |/p' $(B0_LAYOUT_DIR)/eco.log \
+	    > $(B0_EQUIV_DIR)/roles.sed
 	@for name in $(B0_EQUIV_CASES); do \
-	    $(call b0_equiv_netlist,$(B0_EQUIV_DIR)/$$name.v,--case tests/cases/$$name.edit) || exit 1; \
+	    sed -f $(B0_EQUIV_DIR)/roles.sed tests/cases/$$name.edit > $(B0_EQUIV_DIR)/$$name.edit; \
+	    if grep -v '^#' $(B0_EQUIV_DIR)/$$name.edit | grep -q 'eco:'; then \
+	        echo "FAIL: tests/cases/$$name.edit names a role that the ECO's log does not give"; exit 1; fi; \
+	    $(call b0_equiv_netlist,$(B0_EQUIV_DIR)/$$name.v,--case $(B0_EQUIV_DIR)/$$name.edit) || exit 1; \
 	    if $(call b0_equiv_run,$(B0_EQUIV_DIR)/$$name.v,$(B0_EQUIV_DIR)/$$name,600); then \
 	        echo "FAIL: tests/cases/$$name.edit was proved equal to the patched RTL"; exit 1; \
 	    fi; \

@@ -127,9 +127,10 @@ proc change_1_nets {} {
     set ::pkey_full_n [pin_net [register_of u_copy_path.u_launch.head_pkey_full] QN]
     set ::full_only_n [pin_net [register_of u_copy_path.u_launch.head_full_only] QN]
 
-    # The match holds its value through a mux on its D pin that reads its own QN, directly or
-    # through one inverter. That feedback and the scan chain keep the stored match; every other
-    # reader takes the match with the drop term applied.
+    # A0 holds a head only while it passes, so synthesis can give the match a constant hold value
+    # and no feedback. Where a mux on its D pin reads its own QN, directly or through one inverter,
+    # that feedback and the scan chain keep the stored match. Every other reader takes the match
+    # with the drop term applied.
     set feedback [net_driver [pin_net $match D]]
     if {$feedback eq "" || [is_register $feedback]} {
         error "eco: no gate drives the D pin of [$match getName]"
@@ -167,15 +168,13 @@ proc change_1_nets {} {
         }
         lappend ::match_n_loads $iterm
     }
-    if {!$feedback_found} {
-        error "eco: the hold feedback of [$match getName] was not found on its QN"
-    }
     if {[llength $::match_loads] + [llength $::match_n_loads] == 0} {
         error "eco: nothing reads the match of [$match getName]"
     }
     set ::match_register $match
     puts "eco: change 1 match [$::match_n getName] ([llength $::match_n_loads] inverted and\
- [llength $::match_loads] true readers), full member [$::pkey_full_n getName], full only [$::full_only_n getName]"
+ [llength $::match_loads] true readers, [expr {$feedback_found ? "with" : "no"}] hold feedback), full member\
+ [$::pkey_full_n getName], full only [$::full_only_n getName]"
 }
 
 # THE DROP TERM
