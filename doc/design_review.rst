@@ -478,3 +478,52 @@ frozen check keeps its ports, pins and pin order, and the top is timed through B
      - The README and the integration notes still said that B0's top fails ``frozen`` under a pending row.
      - Rewritten with the change.
      - README; the integration notes
+
+Review of the launch's release queue
+------------------------------------
+
+The plan's throughput section was changed: the releases of dropped copies wait in an 11-entry queue in
+place of a two-place store, so that the launch never waits for room. The change was reviewed with the
+requirements and the changed plan only; no RTL, test or report was read. The reviewer worked launch
+choices by hand and with two small search models of its own (one-beat copies, reads in order, latencies of
+4 to 6 cycles and longer), which were not kept. Overflow, loss and duplication of releases, the three kinds
+of drop, MAC back-pressure, withheld credits, a core reset in mid-traffic, the throughput rule and the
+6-cycle return bound held; the largest queue found was 8 at latencies of 4 to 6 and 11 at 9 or more,
+never 12. The faults:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-50
+     - medium
+     - One-beat copies are sent every cycle at latency 6, a copy is dropped in cycle 100, and every read
+       from cycle 101 on returns at latency 5. The gap in the landings that the drop left closes, a
+       landed release takes the port in every cycle, and the drop's release waits as long as the traffic
+       lasts. The two-place store had the same wait for one entry.
+     - Not changed: the wait comes from a latency that varies from read to read, which is outside the
+       specification's throughput figures, and it was there before the queue. Holding back a send to let
+       a waiting release out would be a new feature. Listed as a weakness.
+     - Listed in the README
+   * - DR-51
+     - low
+     - The plan's argument for 11 counts the copies that have not landed their last beat in the rewrite
+       FIFO, but also says elsewhere that rewrite fields freed by a look-ahead would leave L + 3 cycles
+       after launch, which reads as if the FIFO frees them before the last beat lands. The bound also
+       holds through the ten landing entries.
+     - The plan now says that a FIFO entry is freed when the copy's last beat leaves the landing buffer,
+       and that the queue is one entry deeper than the FIFO, so the two change together.
+     - Assertion a_drop_room in the launch, in every bench run
+   * - DR-52
+     - medium
+     - The plan's section on the RTL freeze listed only one change after the freeze, and the sign-off
+       runs and B0's ECO predate the queue. The handle life-cycle models do not hold the queue.
+     - The section lists the change with its reason. A0's slice and top are laid out and signed off again,
+       and B0 is made again from A0's new routed slice by its ECO. The models are not changed: a slice in
+       them may release any copy it holds in any cycle, which includes the queue's order.
+     - The sign-off runs of all four configurations (runs table)

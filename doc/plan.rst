@@ -303,9 +303,10 @@ rather than in the fetch's look-ahead, which would free them only L + 3 cycles a
 A dropped copy takes one launch cycle, so it adds at most one idle cycle. The slice sends one release a
 cycle and a landed release goes first, so the releases of dropped copies wait in a queue of 11 entries.
 While drops wait, each landed release comes from a copy sent before the first of them or from one sent
-since, in a launch cycle that dropped nothing. The first kind are at most ten, because copies that have
-not landed their last beat stay in the 10-entry rewrite FIFO. So at most 11 releases of drops ever wait,
-and a drop never waits for room in the queue.
+since, in a launch cycle that dropped nothing. The first kind are at most ten, because a copy's entry in
+the 10-entry rewrite FIFO is freed only when its last beat leaves the landing buffer. So at most 11
+releases of drops ever wait, and a drop never waits for room in the queue. The queue is one entry deeper
+than the FIFO, so the two change together.
 
 Floorplan
 ---------
@@ -617,4 +618,8 @@ RTL changes after the freeze:
   full-only bit. Reason: the A0 netlist lacked both (synthesis removes registers that nothing reads), so
   revision B0's drop term had nothing to read (design review, DR-16). The change adds ten registers and
   no logic; the slice signs off with it (run S12).
+- Commit 9dbd3a9 replaces the launch's two-place store of drop releases by an 11-entry queue. Reason: a
+  failing test. Sixteen one-beat copies, four dropped copies and one more copy left 10 idle cycles where
+  the specification allows 5, because the store filled behind landed releases and stopped the launch
+  (bench run drops; design review, DR-50 to DR-52).
 
