@@ -67,7 +67,6 @@
       "+test=backpressure",
       "+test=cfg_traffic",
       "+test=partition",
-      "+test=drops +latency=4",
       "+test=handles",
       "+test=lengths",
       "+test=random +seed=3"

@@ -1,7 +1,7 @@
 --- a/design.json
 +++ b/design.json
-@@ -82,7 +82,8 @@
-       "+test=drops +latency=4",
+@@ -81,7 +81,8 @@
+       "+test=partition",
        "+test=handles",
        "+test=lengths",
 -      "+test=random +seed=3"
@@ -12,8 +12,8 @@
    },
 --- a/designs/mcr_slice.json
 +++ b/designs/mcr_slice.json
-@@ -70,7 +70,8 @@
-       "+test=drops +latency=4",
+@@ -69,7 +69,8 @@
+       "+test=partition",
        "+test=handles",
        "+test=lengths",
 -      "+test=random +seed=3"
@@ -135,7 +135,7 @@
              c.id = id;
 --- a/tb/mcr_tb.sv
 +++ b/tb/mcr_tb.sv
-@@ -1125,7 +1125,7 @@
+@@ -1122,7 +1122,7 @@
      end
      write_group(s, 60, 300, copy_checks.size());
  
@@ -144,7 +144,7 @@
      for (int b = 36; b < 57; b++)
        if (entry_of_bit[b] >= 0)
          reg_check(slice_address(s, 12'h801 + 2 * entry_of_bit[b]));
-@@ -1159,6 +1159,78 @@
+@@ -1156,6 +1156,78 @@
      end
    endtask
  
@@ -223,7 +223,7 @@
    task automatic test_backpressure();
      setup_basic();
      random_traffic(descriptors, 1, 3, 1, 66);
-@@ -1755,6 +1827,7 @@
+@@ -1751,6 +1823,7 @@
        "cfg_traffic": test_cfg_traffic();
        "resets": test_resets();
        "random": test_random();

@@ -1003,17 +1003,6 @@ module mcr_tb;
     drop_run(s, 207, 16'h0123);
   endtask
 
-  task automatic test_drops();
-    drop_gap_check = 1;
-    drop_runs(0);
-    drop_runs(7);
-    drop_gap_check = 0;
-    if (drop_gaps_checked == 0)
-      fail("no copy after dropped copies was checked");
-    check_counters();
-    check_handles(0, 127);
-  endtask
-
   task automatic test_partition();
     // slice s holds some keys; P_Keys sent probe full and limited membership
     bit [15:0] keys [] = '{16'hFFFF, 16'h7FFF, 16'h8002, 16'h0002, 16'h0000, 16'h8000, 16'h8005, 16'h0005,
@@ -1050,6 +1039,14 @@ module mcr_tb;
     for (int s = 1; s < 8; s += 5)
       for (int a = 12'h090; a <= 12'h091; a++)
         reg_check(slice_address(s, a));
+    drop_gap_check = 1;
+    drop_runs(0);
+    drop_runs(7);
+    drop_gap_check = 0;
+    if (drop_gaps_checked == 0)
+      fail("no copy after dropped copies was checked");
+    check_counters();
+    check_handles(0, 127);
     // every partition entry, written or not, and the SL-to-VL entries written
     for (int s = 0; s < 8; s++)
       for (int i = 0; i < PKEY_ENTRIES; i++)
@@ -1748,7 +1745,6 @@ module mcr_tb;
       "seam": test_seam();
       "lengths": test_lengths();
       "partition": test_partition();
-      "drops": test_drops();
       "ecc": test_ecc();
       "backpressure": test_backpressure();
       "handles": test_handles();
