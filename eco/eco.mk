@@ -153,11 +153,12 @@ b0-xcheck: $(B0_LAYOUT_DIR)/final.odb $(CELL_MODELS)
 # name says nothing of the register it holds, so the proof reads a copy of the netlist in which
 # that flop takes the name that B0's synthesis gave status[5]. A name carries no function. The
 # flop is the one that the ECO's log names.
-# The proof's search depends on its thread count: on the same inputs it ended EQUIVALENT in 147 s and
-# 212 s with 6 threads, and with no answer after 994 s with 8 (run M2), so the count is pinned.
+# The proof's search depends on its thread count, so the count is pinned. On B0's slice made from the
+# layout with the release queue it ended EQUIVALENT in about 2 minutes with 4 threads and in about 4
+# with 8, and with no answer after 10 minutes with 6.
 .PHONY: b0-equiv test-b0-equiv
 B0_EQUIV_DIR     := $(B0_CHECKS)/equiv
-B0_EQUIV_THREADS := 6
+B0_EQUIV_THREADS := 4
 
 # $(1): netlist, $(2): work folder, $(3): time budget in seconds
 b0_equiv_run = EQUIV_TOP=mcr_slice EQUIV_RTL="$(B0_SLICE_RTL)" EQUIV_NETLIST=$(1) EQUIV_DIR=$(2) \
