@@ -25,9 +25,14 @@ buffer_block_ports BUFx2_ASAP7_75t_L 0.5
 # sink whose insertion delay the tree builder takes from the slice's timing view (about 190 ps at
 # SS), so a slice pin is reached that much before the band's registers. Clock wires are estimated
 # on M5, as in the slice.
+# The skew limit includes the tree builder's reserve for cells, legalizing and routing. Behind the
+# slice views of the release queue that reserve was 69 ps, so a limit of 30 ps left the builder no
+# room: it stopped at 80.5 ps, slices 6 and 7 came 35 ps after the band's registers at their ports
+# in flat timing, against the 30 ps allowance. With 82 ps, the limit the builder names, the tree
+# balances to 59.9 ps.
 set_wire_rc -clock -layer M5
 set clock_buffer   BUFx12f_ASAP7_75t_L
-set clock_max_skew 30
+set clock_max_skew 82
 clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] -no_inverters \
     -max_skew $clock_max_skew
 
