@@ -70,3 +70,20 @@ every own and hand-off check passed, and the last line said the design is signed
 netlists equal those of commit 3672f55 built again, and its GDS files do too apart from the stream's
 time stamps. The run took 103 minutes against M4's 263 on the earlier machine, with the same versions
 of the command and the tools; the two top runs took 65 and 64 minutes, and memory peaked at 43.1 GB.
+
+After release 1.1
+-----------------
+
+A bench case showed the launch stalling behind landed releases when dropped copies met one-beat copies
+still landing (10 idle cycles where 5 are allowed). The fix, an 11-entry queue of drop releases, changed
+A0's RTL after the freeze, so A0's slice and top were laid out again and B0 was made again from A0's new
+routed slice by its ECO script. The four configurations were run whole with ``--record`` (runs S21 to
+S26, ``runs/S21.rst``); no release run followed. Three things did not close in this round:
+
+- The command's ``equiv`` check of B0's slice leaves three VCRC registers undecided against B0's
+  resynthesized netlist, whose VCRC cones synthesis now maps differently from A0's. It stands as a
+  'tool:' row with ``make b0-equiv`` in its place, and B0's top is open through ``levels``.
+- The top's clock tree leaves the slices' clock pins up to 40 ps apart, and flat timing finds a
+  slice's port registers 30 to 36 ps from those of the band or of a neighbour, against 30 ps. Flat setup
+  and hold pass.
+- Two top runs side by side ran out of memory once, so A0's top was run again alone.

@@ -72,3 +72,11 @@ M5,mcr_slice,release run of mcr_slice (make release in one go; clean clone; comm
 M5,mcr_slice,release run of mcr_slice-b0 (make release in one go; clean clone; commit dd176f2),34.4,0.0,8.3,,0,40659,7394.7,SIGNOFF PASS under the release bars; 30 checks; frozen 14 of 14; figures equal to M4; 21 min
 M5,mcr_top,release run of mcr_top (make release in one go; clean clone; commit dd176f2),34.6,0.0,8.8,,0,39248,4887.2,SIGNOFF PASS under the release bars; 30 checks; goals and record pass; 65 min
 M5,mcr_top,release run of mcr_top-b0 (make release in one go; clean clone; commit dd176f2),34.6,0.0,8.8,,0,39248,4887.2,SIGNOFF PASS under the release bars; 30 checks; no frozen table; levels goals and record pass; 64 min; whole make release 103 min with every own check passed and the design signed off
+S21,mcr_slice,whole sign-off run with --record (commit e4ca77c; layout with the release queue),25.2,0.0,3.7,,0,40806,7417.9,SIGNOFF PASS; 28 checks; 64.30 mW; IR 0.244%; mutants 28 of 30 and 20 of 20
+S22,mcr_slice,whole sign-off run of mcr_slice-b0 (commit e4ca77c),,,,,,,,stopped: design failed bench/runs with 13 runs (at most 12); the drop case moved into the partition run
+S23,mcr_slice,whole sign-off run of mcr_slice-b0 with --record (commit 57de77e),24.7,0.0,4.3,,0,40806,7417.9,SIGNOFF FAIL: 28 passed; failed: equiv (3 VCRC registers undecided against B0's resynthesized netlist)
+S24,mcr_slice,whole sign-off run of mcr_slice-b0 with --record (commit 689bace),24.7,0.0,4.3,,0,40806,7417.9,SIGNOFF OPEN: 28 passed; open: equiv under its tool row; frozen 14 of 14
+F4,mcr_top,flat timing on S21 and the first top on the new slice views (tree skew limit 30 ps),42.7,0.0,6.4,,,,,FAIL: skew of slices 6 and 7 to the band +35.1 and +36.3 ps against 30
+F5,mcr_top,flat timing on S21 and the top of commit 789a5f6 (tree skew limit 82 ps),44.6,0.0,6.4,,,,,FAIL: skew slice 0 to its neighbour -33.2 ps and slice 2 to the band +30.4 ps against 30; setup and hold pass
+S26,mcr_top,whole sign-off run of mcr_top-b0 with --record (commit 689bace),44.6,0.0,9.3,,0,40362,4974.3,SIGNOFF OPEN: 28 passed; open: levels (follows mcr_slice-b0); goals pass; 525.07 mW; IR 1.363%
+S25,mcr_top,whole sign-off run of mcr_top with --record (commit 689bace; alone after the first try beside S26 was killed for memory),44.6,0.0,9.3,,0,40362,4974.3,SIGNOFF PASS; 29 checks; goals pass; 525.07 mW; IR 1.363%; mutants 29 of 30 and 18 of 20; 76 min
