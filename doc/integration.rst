@@ -67,9 +67,9 @@ another extraction of the same layout, the port checks can move by about a picos
 the hand-off SDC on sign-off's own database and SPEF, and with the committed SDC as a control, and
 compares every endpoint's slack, the worst setup and hold slack and the output ports' checks with
 sign-off's, within 0.5 ps. In run H1 both levels of A0 gave sign-off's slack on every endpoint to
-0.00 ps. The release runs M3 and M4 wrote the files of both revisions and levels the same way from
-their four runs, and each gave its run's slack on every endpoint to 0.00 ps (51,122 endpoints of A0's
-slice, 51,126 of B0's, and 35,368 of the top in ``func``, at SS and FF).
+0.00 ps. On the runs of the layouts with the release queue (S21, S24, S25 and S26) the files of both
+revisions and levels gave each run's slack on every endpoint within 0.01 ps (51,470 endpoints of A0's
+slice, 51,474 of B0's, and 35,368 of the top in ``func``, at SS and FF).
 
 Revision B0
 -----------
@@ -84,8 +84,8 @@ B0 is a metal-only change of the slice, made with its spare cells (``eco/b0.patc
 
 No port changes, and the die, pins, power grid and placement are A0's; the top is A0's in every layer.
 B0 uses 12 of the slice's 1,504 spare cells (3 for change 1, 9 for change 2, among them one flop) and
-routes 37 nets again. The new status flop joins scan chain 9 of the slice behind ``entry_key[41]``, so that
-chain is one flop longer in B0, and the top's chain 9 eight flops longer. The timing views of B0's slice
+routes 39 nets again. The new status flop joins scan chain 5 of the slice behind ``gt_req_word[24]``, so
+that chain is one flop longer in B0, and the top's chain 5 eight flops longer. The timing views of B0's slice
 are its own, and the chip's timing must read B0's views with B0's netlist.
 
 Die and pins
@@ -150,9 +150,10 @@ bump map than this needs a new IR analysis.
 
 The static drop limit is 3% a rail. Because the drops of the two levels add, it is shared as 0.5% in the
 slice, from its M6 supply pins to its cells, and 2.5% in the top, from the bumps to the slice pins and the
-band's cells. The SRAM power is an estimate, 4 mW per 256x34 and 6 mW per 256x64. The slice's drop is 0.244% (VSS) in both revisions (M2, M3, M4), and the
-top's 1.360% / 1.288% from the bump points in both (A0 in S13, M3 and M4, B0 in S20, M3 and M4); together 1.600% on VDD
-and 1.532% on VSS in both revisions (``make check-ir-split`` and ``check-ir-split-b0`` on M4; on M3 and S20 before).
+band's cells. The SRAM power is an estimate, 4 mW per 256x34 and 6 mW per 256x64. The slice's drop is
+0.244% (VSS) in both revisions (S21, S24), and the top's 1.363% / 1.290% from the bump points in both
+(S25, S26); together 1.603% on VDD and 1.535% on VSS (``make check-ir-split`` and ``check-ir-split-b0``
+on those runs).
 
 Spare cells
 -----------
@@ -167,9 +168,9 @@ point of the die to a spare flop and to a spare gate. ``runs/spares_mcr_slice.pn
 =====================  ==========  ======  =========================  ==================================
 Level                  Flops       Gates   Share of cell area         Worst distance to a spare flop
 =====================  ==========  ======  =========================  ==================================
-``mcr_slice``, A0      166         1,338   2.54%                      20.26 um in the slice
-``mcr_slice``, B0      165 free    1,327   2.52% free                 20.26 um in the slice
-``mcr_top`` (A0, B0)   165         1,419   4.02% of the top's cells   24.26 um over the die, with the
+``mcr_slice``, A0      166         1,338   2.53%                      20.26 um in the slice
+``mcr_slice``, B0      165 free    1,327   2.51% free                 20.44 um in the slice
+``mcr_top`` (A0, B0)   165         1,419   3.95% of the top's cells   24.26 um over the die, with the
                                                                       slices' free spares
 =====================  ==========  ======  =========================  ==================================
 
@@ -289,34 +290,37 @@ Address                              Contents                                   
 Figures of the final runs
 -------------------------
 
-Each figure names the run that gave it. M5 is the release run of release 1.1, ``make release`` in one
-go from a clean clone (the README, section "Status"); its figures equal those of M4 and S20. The outline
-goals are 19,900 um2 for the slice and 202,000 um2 for the top, and every whole run of M5 judged them.
+Each figure names the run that gave it. The runs are whole sign-off runs of the layouts with the
+launch's release queue, one a configuration (``runs/S21.rst``); no release run was made of them, and B0's
+two configurations are open (the README, section "Status"). The outline goals are 19,900 um2 for the
+slice and 202,000 um2 for the top.
 
 =============================  ==================  ==================  ==================  ==================
 Figure                         A0 slice            B0 slice            A0 top              B0 top
 =============================  ==================  ==================  ==================  ==================
-Sign-off verdict               PASS (M5, release)  PASS (M5, release)  PASS (M5, release)  PASS (M5, release)
-Setup slack, SS (0.909 ns)     +33.3 ps (M5)       +34.4 ps (M5)       +34.6 ps (M5)       +34.6 ps (M5)
-Hold slack, FF                 +8.4 ps (M5)        +8.3 ps (M5)        +8.8 ps (M5)        +8.8 ps (M5)
-Die area                       19,323 um2 (M5)     19,323 um2 (M5)     196,377 um2 (M5)    196,377 um2 (M5)
-Power at the workload (TT)     64.2 mW (M5)        64.2 mW (M5)        524.2 mW (M5)       524.2 mW (M5)
-Static IR drop, worst rail     0.244% VSS (M5)     0.244% VSS (M5)     1.360% VDD (M5)     1.360% VDD (M5)
+Sign-off verdict               PASS (S21)          OPEN (S24)          PASS (S25)           OPEN (S26)
+Setup slack, SS (0.909 ns)     +25.2 ps (S21)      +24.7 ps (S24)      +44.6 ps (S25)          +44.6 ps (S26)
+Hold slack, FF                 +3.7 ps (S21)       +4.3 ps (S24)       +9.3 ps (S25)          +9.3 ps (S26)
+Die area                       19,323 um2 (S21)    19,323 um2 (S24)    196,377 um2 (S25)   196,377 um2 (S26)
+Power at the workload (TT)     64.3 mW (S21)       64.3 mW (S24)       525.1 mW (S25)          525.1 mW (S26)
+Static IR drop, worst rail     0.244% (S21)        0.244% (S24)        1.363% (S25)         1.363% (S26)
 =============================  ==================  ==================  ==================  ==================
 
-Flat timing across the hierarchy, with the slice netlist and SPEF of the revision in all eight places
-(M5 gave the same tables):
+Flat timing across the hierarchy, with the slice netlist and SPEF of the revision in all eight places:
 
 ======  ======  ===============  ===============  ===============  ===============  =================
-Mode    Corner  A0 setup (F2)    A0 hold (F2)     B0 setup (F3)    B0 hold (F3)     Worst skew A0/B0
+Mode    Corner  A0 setup         A0 hold          B0 setup         B0 hold          Worst skew A0/B0
 ======  ======  ===============  ===============  ===============  ===============  =================
-func    SS      +35.9 ps         +26.6 ps         +36.4 ps         +26.6 ps         +25.2 / +25.2 ps
-func    FF      +196.4 ps        +8.7 ps          +196.5 ps        +8.7 ps          +10.0 / +10.0 ps
-shift   SS      +698.9 ps        +26.6 ps         +698.4 ps        +26.6 ps         +24.9 / +24.9 ps
-shift   FF      +799.9 ps        +8.7 ps          +801.0 ps        +8.7 ps          +10.0 / +10.0 ps
+func    SS      +44.6 ps         +21.8 ps         +44.6 ps         +21.9 ps         -33.2 / -33.1 ps
+func    FF      +212.9 ps        +6.4 ps          +213.6 ps        +6.4 ps          +23.1 / +23.1 ps
+shift   SS      +697.4 ps        +25.4 ps         +697.4 ps        +25.4 ps         -32.9 / -32.9 ps
+shift   FF      +777.6 ps        +7.2 ps          +777.6 ps        +7.2 ps          +23.1 / +23.1 ps
 ======  ======  ===============  ===============  ===============  ===============  =================
 
-The worst skew is that of slice 4's port registers against its neighbours', within the 30 ps allowance.
+The allowance for the skew between a slice's port registers and those of the band or of its neighbours
+is 30 ps, and it is not met. At SS slice 0's port registers are clocked 33.2 ps before slice 1's, and
+slice 2's 30.4 ps after the band's (own checks on S25 and S26). The chip's flat timing should read the
+skew of the delivered views and netlists, not this allowance.
 
 Make targets
 ------------
