@@ -38,8 +38,15 @@ if {[llength $gates] > 0} {
 }
 
 # SYNTHESIS
-# The inner stages guide the equivalence check of this netlist against the RTL.
-synthesize -effort high -stages $out_dir/stages
+# The inner stages guide the equivalence check of this netlist against the RTL. A change built as
+# an ECO is synthesized with the operator choices of the netlist that its layout keeps
+# (SYNTH_LIKE), so that untouched logic is mapped as it was there and the two netlists stay
+# provable against each other.
+set like_args {}
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+    set like_args [list -like $::env(SYNTH_LIKE)]
+}
+synthesize -effort high -stages $out_dir/stages {*}$like_args
 
 # RESULTS
 write_netlist $out_dir/$top.v
@@ -50,3 +57,4 @@ report_estimate                > $out_dir/estimate.rpt
 report_checks -path_count 20   > $out_dir/timing.rpt
 report_wns                     > $out_dir/wns.rpt
 report_tns                     > $out_dir/tns.rpt
+report_choices                 > $out_dir/choices.txt
