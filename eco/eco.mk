@@ -31,15 +31,20 @@ b0-function: b0-sources
 
 # SYNTHESIS OF THE PATCHED SLICE
 # Sign-off's equiv check compares B0's routed netlist with this one, and its rtl check this one with
-# the patched RTL; it is never placed.
+# the patched RTL; it is never placed. It follows the operator choices of A0's synthesis, whose
+# netlist B0's layout keeps.
 B0_SLICE_RTL     = $(shell python3 -c "import json; print(' '.join(json.load(open('$(B0_DIR)/designs/mcr_slice.json'))['files']))")
 B0_SYNTH_DIR    := $(B0_DIR)/synth
 B0_SYNTH_THREADS := 4
 
-$(B0_SYNTH_DIR)/mcr_slice.v: $(B0_SOURCES) $(mcr_slice_SDC) tools/synth.tcl
+B0_SYNTH_LIKE    := $(mcr_slice_DIR)/synth/choices.txt
+
+$(B0_SYNTH_DIR)/mcr_slice.v: $(B0_SOURCES) $(mcr_slice_SDC) tools/synth.tcl $(mcr_slice_NETLIST)
 	@mkdir -p $(@D)
 	@echo "synthesis of B0's mcr_slice"
+	@test -f $(B0_SYNTH_LIKE) || { echo "no operator choices of A0's synthesis in $(B0_SYNTH_LIKE)"; exit 1; }
 	@THREADS=$(B0_SYNTH_THREADS) SYNTH_TOP=mcr_slice SYNTH_RTL="$(B0_SLICE_RTL)" SYNTH_SDC=$(mcr_slice_SDC) \
+	SYNTH_LIKE=$(B0_SYNTH_LIKE) \
 	SYNTH_OUT_DIR=$(@D) SYNTH_LIBS="$(KIT_LIBS_SS)" SYNTH_LEFS="$(KIT_LEFS)" SYNTH_DONT_USE="$(DONT_USE)" \
 	SYNTH_BLACKBOXES= $(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@tail -4 $(@D)/synth.log
@@ -86,7 +91,7 @@ b0-layout: $(B0_LAYOUT_DIR)/final.gds
 # Written from B0's routed slice by A0's script, each corner in a session of its own.
 B0_SLICE_VIEWS := $(B0_LAYOUT_DIR)/views/mcr_slice.lef $(foreach corner,$(VIEW_CORNERS),$(B0_LAYOUT_DIR)/views/mcr_slice_$(corner).lib)
 
-$(B0_SLICE_VIEWS) &: $(B0_LAYOUT_DIR)/final.odb flow/lib/views.tcl
+$(B0_SLICE_VIEWS) &: $(B0_LAYOUT_DIR)/final.odb flow/lib/views.tcl flow/lib/clock.tcl
 	@mkdir -p $(B0_LAYOUT_DIR)/views
 	@for corner in $(VIEW_CORNERS); do \
 	    echo "timing view of B0's mcr_slice at $$corner"; \
@@ -237,7 +242,7 @@ b0-top-gds: $(B0_TOP_DIR)/final.gds
 # The top's views, as A0's, each corner with B0's slice view of the same corner.
 B0_TOP_VIEWS := $(B0_TOP_DIR)/views/mcr_top.lef $(foreach corner,$(VIEW_CORNERS),$(B0_TOP_DIR)/views/mcr_top_$(corner).lib)
 
-$(B0_TOP_VIEWS) &: $(B0_TOP_STAMP) $(B0_SLICE_VIEWS) flow/lib/views.tcl
+$(B0_TOP_VIEWS) &: $(B0_TOP_STAMP) $(B0_SLICE_VIEWS) flow/lib/views.tcl flow/lib/clock.tcl
 	@mkdir -p $(B0_TOP_DIR)/views
 	@for corner in $(VIEW_CORNERS); do \
 	    echo "timing view of B0's mcr_top at $$corner"; \
