@@ -173,10 +173,11 @@ $(mcr_slice_DIR)/final.gds: $(mcr_slice_DIR)/keys/gds.key $(mcr_slice_DIR)/final
 # Abstract LEF, and a timing view a corner, each corner in a session of its own so that no view
 # takes another corner's delays.
 VIEW_CORNERS := ss ff tt
-mcr_slice_VIEWS := $(mcr_slice_DIR)/views/mcr_slice.lef $(foreach corner,$(VIEW_CORNERS),$(mcr_slice_DIR)/views/mcr_slice_$(corner).lib)
+mcr_slice_VIEWS := $(mcr_slice_DIR)/views/mcr_slice.lef $(foreach corner,$(VIEW_CORNERS),$(mcr_slice_DIR)/views/mcr_slice_$(corner).lib \
+                   $(mcr_slice_DIR)/views/mcr_slice_clock_$(corner).txt)
 
 $(mcr_slice_DIR)/keys/views.key: FORCE $(mcr_slice_DIR)/keys/route.key
-	$(call update_key,$(mcr_slice_DIR)/keys/route.key flow/lib/views.tcl $(KIT_LIBS_TT),$(VIEW_CORNERS))
+	$(call update_key,$(mcr_slice_DIR)/keys/route.key flow/lib/views.tcl flow/lib/clock.tcl $(KIT_LIBS_TT),$(VIEW_CORNERS))
 
 $(mcr_slice_VIEWS) &: $(mcr_slice_DIR)/keys/views.key $(mcr_slice_DIR)/final.odb
 	@mkdir -p $(mcr_slice_DIR)/views

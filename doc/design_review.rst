@@ -527,3 +527,55 @@ never 12. The faults:
        and B0 is made again from A0's new routed slice by its ECO. The models are not changed: a slice in
        them may release any copy it holds in any cycle, which includes the queue's order.
      - The sign-off runs of all four configurations (runs table)
+
+Review of the slice clock pins
+------------------------------
+
+The plan's section on the slice port budgets was changed: each slice's clock pin has a buffer of its own,
+fed from the top's tree through delay buffers that bring the pin to one target arrival, and the route and
+ECO stages set the delay buffers again on extracted wires. The change was reviewed with the requirements
+and the changed plan only; no script, layout or report was read. The reviewer worked the port budgets of
+every interface at SS and FF in both modes, hold on the paths between slices and between a slice and the
+top, scan shift through the lockup latches, B0's top and the spare grid. B0, the spares, scan shift and the
+band's own paths held. The faults:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-53
+     - high
+     - Read as a target for each slice from the top registers that meet that slice, the eight targets can
+       differ by the band's own spread. The shared-buffer and stream budgets keep 0 ps once the 30 ps
+       allowance is counted (485 = 410 + 45 + 30), so the targets would have to agree within 7 ps.
+     - The flow already takes one target for all eight pins, over the 342 top registers that meet any
+       slice pin; the plan now says so. That set's mean lies 5 ps before the mean of all the top's
+       registers, from which the top's budgets count (410.1 against 415.5 ps at SS in run F7).
+     - make flat-timing: skew of each slice to the band and to its neighbours at SS and FF
+   * - DR-54
+     - medium
+     - The tree point lies three delay buffers (69 ps) ahead of the target, so the paths that the two levels
+       do not share are about 268 ps long on each side, and 5% OCV on them with half a delay buffer of
+       error uses 28 of the 30 ps.
+     - Not changed in the method. The flat check measures the mean of early and late arrival at the port
+       registers, and times every crossing path with the derates; the worst skew in run F7 was +15.2 ps at
+       SS and +11.9 ps at FF, and the crossing paths met setup and hold.
+     - make flat-timing, both corners and modes
+   * - DR-55
+     - medium
+     - The ECO stage sets the delay buffers after the route stage's hold repair. A slice pin taken one
+       delay buffer earlier (about 11 ps at FF) can turn a slice-to-top path repaired to +2 ps into a miss.
+     - The ECO stage repairs hold again, with the route stage's margin, after it sets the delay buffers.
+     - The top's sign-off slack check; make flat-timing
+   * - DR-56
+     - medium
+     - The flow closes on the arrival at the slice pin, at SS. A slower edge at the pin raises the slice's
+       latency in every slice alike, and the FF corner is not steered, so neither shows at the pin.
+     - Not changed in the flow. Flat timing reads each slice's own netlist and parasitics behind the
+       top's wires, so it sees the latency at the real edge and at FF.
+     - make flat-timing at FF (worst skew +11.9 ps in run F7)

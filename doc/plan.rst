@@ -422,6 +422,16 @@ of the path. Each budget must cover the top's budget or the band's part of the p
 - 30 ps for the difference between the slice's mean clock arrival and the top's, which is the port-skew
   allowance that sign-off gives ASAP7.
 
+The top's clock tree keeps that difference near zero. The tree builder balances the slices' clock pins only
+within its own skew limit, which left them 40 ps apart, so each slice pin has a clock buffer of its own, fed
+from the tree through delay buffers. All eight pins have one target arrival at SS: the mean arrival at the
+342 top registers that meet any slice pin, less the slice's own mean latency from its clock pin to its port
+registers (199 ps at SS, written with the slice's timing views). After the tree, each slice buffer is fed
+from a tree point three delay buffers ahead of the target, and delay buffers make up the rest on estimated
+wires. The route and ECO stages set the delay buffers again on extracted wires, where a delay buffer is
+worth about 23 ps, so every pin ends within half a delay buffer of the target. Flat timing judges the
+result with OCV, at both corners and in both modes.
+
 For the wiring in the band we use the slow-corner figures of the kit: 54 ps from clock to output of an LVT
 flop, and about 0.7 ps/um for a wire repeated with BUFx4 about every 100 um.
 
@@ -621,5 +631,5 @@ RTL changes after the freeze:
 - Commit 9dbd3a9 replaces the launch's two-place store of drop releases by an 11-entry queue. Reason: a
   failing test. Sixteen one-beat copies, four dropped copies and one more copy left 10 idle cycles where
   the specification allows 5, because the store filled behind landed releases and stopped the launch
-  (bench run drops; design review, DR-50 to DR-52).
+  (the run of drops at the end of bench run partition; design review, DR-50 to DR-52).
 

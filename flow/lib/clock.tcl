@@ -152,3 +152,79 @@ proc report_port_tree {port_name} {
     }
     return [format "%s: %d buffers, %d levels, %d sinks, largest fanout %d" $port_name $buffers $depth $sinks $largest]
 }
+
+# PORT REGISTERS
+# A register's clock arrival is the rising edge at its clock pin, midway between early and late,
+# at one corner ("" in a session of one corner).
+proc register_clock_arrival {pin corner} {
+    set scene [expr {$corner eq "" ? {} : [list -scene $corner]}]
+    with_output_to_variable report [list report_arrival {*}$scene -digits 3 $pin]
+    if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $report -> early late]} {
+        return ""
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+# Register instances of this level by name, with their clock pins; blocks, macros and clock gates
+# are no registers here
+proc level_registers {} {
+    set registers [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set name [get_full_name $pin]
+        set instance [string range $name 0 [expr {[string last / $name] - 1}]]
+        set inst [[ord::get_db_block] findInst $instance]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set gate 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                set gate 1
+            }
+        }
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set gate 1
+        }
+        if {!$gate} {
+            dict set registers $instance $pin
+        }
+    }
+    return $registers
+}
+
+# Registers met first across some ports of this level or pins of a block instance: the ends of the
+# fan-out of what flows in, the starts of the fan-in of what flows out. inside: the points are
+# ports of this level
+proc first_registers {registers points inside} {
+    set found [dict create]
+    foreach point $points {
+        set input [expr {[get_property $point direction] eq "input"}]
+        if {$inside == $input} {
+            set reached [get_fanout -from $point -flat -endpoints_only -trace_arcs enabled]
+        } else {
+            set reached [get_fanin -to $point -flat -startpoints_only -trace_arcs enabled]
+        }
+        foreach pin $reached {
+            set name [get_full_name $pin]
+            set instance [string range $name 0 [expr {[string last / $name] - 1}]]
+            if {[dict exists $registers $instance]} {
+                dict set found $instance 1
+            }
+        }
+    }
+    return [dict keys $found]
+}
+
+proc mean_register_arrival {registers instances corner} {
+    set times {}
+    foreach instance $instances {
+        set time [register_clock_arrival [dict get $registers $instance] $corner]
+        if {$time ne ""} {
+            lappend times $time
+        }
+    }
+    if {![llength $times]} {
+        error "no clock arrival at any of [llength $instances] registers"
+    }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}

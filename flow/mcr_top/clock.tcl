@@ -22,14 +22,12 @@ buffer_block_ports BUFx2_ASAP7_75t_L 0.5
 
 # CLOCK TREE
 # The trunk runs along the band from the middle of the north edge. Each slice's clock pin is a
-# sink whose insertion delay the tree builder takes from the slice's timing view (about 190 ps at
-# SS), so a slice pin is reached that much before the band's registers. Clock wires are estimated
-# on M5, as in the slice.
-# The skew limit includes the tree builder's reserve for cells, legalizing and routing. Behind the
-# slice views of the release queue that reserve was 69 ps, so a limit of 30 ps left the builder no
-# room: it stopped at 80.5 ps, slices 6 and 7 came 35 ps after the band's registers at their ports
-# in flat timing, against the 30 ps allowance. With 82 ps, the limit the builder names, the tree
-# balances to 59.9 ps.
+# sink whose insertion delay the tree builder takes from the slice's timing view, so a slice pin
+# is reached about 200 ps before the band's registers. Clock wires are estimated on M5, as in the
+# slice.
+# The skew limit holds the tree builder's reserve for cells, legalizing and routing as well as the
+# skew it builds. Behind the slice views that reserve is about 69 ps, and 82 ps is the limit that
+# the builder names as one it can meet.
 set_wire_rc -clock -layer M5
 set clock_buffer   BUFx12f_ASAP7_75t_L
 set clock_max_skew 82
@@ -37,14 +35,18 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] -no_
     -max_skew $clock_max_skew
 
 # SLICE CLOCK PINS
-# The stream ports meet a slice pin through one buffer, so their hold at FF is set mostly by the
-# slice's clock: a later clock helps the outputs and hurts axis_tready. Each slice's clock
-# pin is moved to the middle of that window, by buffers beside the pin where the outputs have
-# the smaller slack. Port budgets count from the tree's mean arrival once the tree stands.
+# The tree builder balances the slice pins only within its skew limit, which left them 40 ps
+# apart. Each slice pin has a buffer of its own, whose input is moved to a point of the tree ahead
+# of the target, and delay buffers make up the rest. The target brings the slice's port registers,
+# by the slice's own latency to them, to the mean arrival at the top's registers that they meet.
+# The route stage sets the delay buffers again on the extracted wires. Port budgets count from the
+# tree's mean arrival once the tree stands.
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
-center_slice_clocks $slice_master $slice_clock_buffer $slice_clock_step cts
+lassign [slice_clock_target $slice_master ss [slice_port_latency SS]] count mean target
+puts [format "clock: %d top registers meet the slices at %.1f ps on mean at SS; slice pin target %.1f ps" $count $mean $target]
+balance_slice_clock_pins $slice_master ss $target $slice_pad_buffer $slice_pad_step $slice_tap_reach $slice_pad_reserve
 estimate_parasitics -placement
 
 # SCAN ORDER

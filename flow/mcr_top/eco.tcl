@@ -3,6 +3,7 @@ source flow/lib/corners.tcl
 source flow/lib/macros.tcl
 source flow/lib/checks.tcl
 source flow/lib/figures.tcl
+source flow/lib/clock.tcl
 source flow/mcr_top/setup.tcl
 source flow/mcr_top/corners.tcl
 
@@ -21,9 +22,25 @@ set route_time_limit 3600
 set slew_margin 10
 set cap_margin  10
 extract_parasitics -ext_model_file $extraction_rules
+write_spef $build/eco_clock.spef
+read_spef $build/eco_clock.spef
 read_constraints $::env(FLOW_SDC)
-unset_case_analysis [get_ports {scan_en scan_mode}]
 global_route -start_incremental
+
+# SLICE CLOCK PINS
+# The route stage's own routing moves the slice pins again by up to 10 ps, so the delay buffers
+# before each slice's clock buffer are set once more on the extracted wires.
+lassign [slice_clock_target $slice_master ss [slice_port_latency SS]] count mean target
+puts [format "clock: %d top registers meet the slices at %.1f ps on mean at SS; slice pin target %.1f ps" $count $mean $target]
+adjust_slice_clock_pads $slice_master ss $target $slice_pad_buffer eco
+file delete $build/eco_clock.spef
+
+# A slice pin made earlier here can break hold on the paths into the top that the route stage
+# repaired, so hold is repaired again with the route stage's margin.
+set hold_margin 5
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 global_route -end_incremental

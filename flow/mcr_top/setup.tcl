@@ -32,10 +32,14 @@ set vertical_pin_layers   {M5 M7}
 set horizontal_pin_layers {M4 M6}
 
 # SLICE CLOCK PINS
-# Buffer and its delay in ps at FF, by which a slice's clock pin is moved within its stream ports'
-# hold window
-set slice_clock_buffer   BUFx4f_ASAP7_75t_L
-set slice_clock_step     8.0
+# The delay buffer and its delay in ps at SS, and how far in um from a slice's own clock buffer
+# the tree may be tapped
+set slice_pad_buffer     BUFx4f_ASAP7_75t_L
+set slice_pad_step       14.0
+set slice_tap_reach      80.0
+# Delay buffers that the clock step keeps in hand at each slice pin, since the routed wires moved
+# the pins by up to 40 ps against the band
+set slice_pad_reserve    3
 
 # LAYERS
 set min_routing_layer    M2

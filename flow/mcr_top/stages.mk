@@ -4,13 +4,16 @@
 # slice's view of each corner. The router takes 8 threads, the other stages 4.
 mcr_top_VIEW_LIB_SS := $(mcr_slice_DIR)/views/mcr_slice_ss.lib
 mcr_top_VIEW_LIB_FF := $(mcr_slice_DIR)/views/mcr_slice_ff.lib
+mcr_top_SLICE_CLOCK := $(mcr_slice_DIR)/views/mcr_slice_clock_ss.txt $(mcr_slice_DIR)/views/mcr_slice_clock_ff.txt
 TOP_STAGE_LIB       := $(CORNER_LIB) flow/mcr_top/corners.tcl flow/mcr_top/setup.tcl flow/mcr_top/port_buffers.tcl
 top_run              = $(mcr_top_ENV) FLOW_BLOCK_LIBS_SS=$(mcr_top_VIEW_LIB_SS) FLOW_BLOCK_LIBS_FF=$(mcr_top_VIEW_LIB_FF) \
+                       FLOW_BLOCK_CLOCK_SS=$(mcr_slice_DIR)/views/mcr_slice_clock_ss.txt \
+                       FLOW_BLOCK_CLOCK_FF=$(mcr_slice_DIR)/views/mcr_slice_clock_ff.txt \
                        $(PLACE_ROUTE) -threads $(1) -log $(mcr_top_DIR)/$(2).log $(3) > /dev/null \
                        || { tail -20 $(mcr_top_DIR)/$(2).log; exit 1; }
 
-$(mcr_top_DIR)/keys/cts.key: FORCE $(mcr_top_DIR)/keys/place.key $(mcr_top_VIEW_LIB_SS) $(mcr_top_VIEW_LIB_FF)
-	$(call update_key,$(mcr_top_DIR)/keys/place.key flow/mcr_top/clock.tcl $(TOP_STAGE_LIB) $(PLACE_LIB) $(KIT_LIBS_FF) $(mcr_top_VIEW_LIB_SS) $(mcr_top_VIEW_LIB_FF),$(STAGE_THREADS))
+$(mcr_top_DIR)/keys/cts.key: FORCE $(mcr_top_DIR)/keys/place.key $(mcr_top_VIEW_LIB_SS) $(mcr_top_VIEW_LIB_FF) $(mcr_top_SLICE_CLOCK)
+	$(call update_key,$(mcr_top_DIR)/keys/place.key flow/mcr_top/clock.tcl $(TOP_STAGE_LIB) $(PLACE_LIB) $(KIT_LIBS_FF) $(mcr_top_VIEW_LIB_SS) $(mcr_top_VIEW_LIB_FF) $(mcr_top_SLICE_CLOCK),$(STAGE_THREADS))
 
 $(mcr_top_DIR)/3_cts.odb: $(mcr_top_DIR)/keys/cts.key $(mcr_top_DIR)/2_place.odb
 	@echo "clock tree of mcr_top"
@@ -77,10 +80,11 @@ gds-top:    $(mcr_top_DIR)/final.gds $(PICTURES)/mcr_top_route.png
 # As the slice's: an abstract LEF and a timing view a corner, each corner in a session of its own,
 # with the slice's view of the same corner.
 mcr_top_VIEW_LIB_TT := $(mcr_slice_DIR)/views/mcr_slice_tt.lib
-mcr_top_VIEWS := $(mcr_top_DIR)/views/mcr_top.lef $(foreach corner,$(VIEW_CORNERS),$(mcr_top_DIR)/views/mcr_top_$(corner).lib)
+mcr_top_VIEWS := $(mcr_top_DIR)/views/mcr_top.lef $(foreach corner,$(VIEW_CORNERS),$(mcr_top_DIR)/views/mcr_top_$(corner).lib \
+                 $(mcr_top_DIR)/views/mcr_top_clock_$(corner).txt)
 
 $(mcr_top_DIR)/keys/views.key: FORCE $(mcr_top_DIR)/keys/eco.key
-	$(call update_key,$(mcr_top_DIR)/keys/eco.key flow/lib/views.tcl $(KIT_LIBS_TT) $(mcr_top_VIEW_LIB_TT),$(VIEW_CORNERS))
+	$(call update_key,$(mcr_top_DIR)/keys/eco.key flow/lib/views.tcl flow/lib/clock.tcl $(KIT_LIBS_TT) $(mcr_top_VIEW_LIB_TT),$(VIEW_CORNERS))
 
 $(mcr_top_VIEWS) &: $(mcr_top_DIR)/keys/views.key $(mcr_top_DIR)/final.odb
 	@mkdir -p $(mcr_top_DIR)/views
