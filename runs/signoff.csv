@@ -32,32 +32,32 @@ mcr_slice-b0,wire_length_um,317052
 mcr_top,bench_copy_gap_cycles,0
 mcr_top,bench_cycles,17977
 mcr_top,bench_egress_gbps,563.3
-mcr_top,cell_area_um2,4974.27
+mcr_top,cell_area_um2,4913.56
 mcr_top,core_area_um2,193813
 mcr_top,die_area_um2,196377
 mcr_top,excepted_endpoints,371
 mcr_top,exceptions,17
-mcr_top,hold_slack_ns,0.009274
+mcr_top,hold_slack_ns,0.008518
 mcr_top,max_delays_ns,0.909
 mcr_top,period_ns,0.909
 mcr_top,power_mw,525.069
-mcr_top,setup_slack_ns,0.044609
+mcr_top,setup_slack_ns,0.046037
 mcr_top,synth_cells,22438
 mcr_top,timed_endpoints,35375
-mcr_top,wire_length_um,520458
+mcr_top,wire_length_um,520359
 mcr_top-b0,bench_copy_gap_cycles,0
 mcr_top-b0,bench_cycles,17977
 mcr_top-b0,bench_egress_gbps,563.3
-mcr_top-b0,cell_area_um2,4974.27
+mcr_top-b0,cell_area_um2,4913.56
 mcr_top-b0,core_area_um2,193813
 mcr_top-b0,die_area_um2,196377
 mcr_top-b0,excepted_endpoints,371
 mcr_top-b0,exceptions,17
-mcr_top-b0,hold_slack_ns,0.009274
+mcr_top-b0,hold_slack_ns,0.008518
 mcr_top-b0,max_delays_ns,0.909
 mcr_top-b0,period_ns,0.909
-mcr_top-b0,power_mw,525.072
-mcr_top-b0,setup_slack_ns,0.044609
+mcr_top-b0,power_mw,524.867
+mcr_top-b0,setup_slack_ns,0.046037
 mcr_top-b0,synth_cells,22438
 mcr_top-b0,timed_endpoints,35375
-mcr_top-b0,wire_length_um,520458
+mcr_top-b0,wire_length_um,520359
