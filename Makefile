@@ -411,10 +411,10 @@ SIGNOFF_FLAGS    ?=
 SIGNOFF_PARALLEL ?= 4
 SIGNOFF_RECORD   ?=
 SIGNOFF_LOGS     := build/signoff-logs
-# A top run holds this lock file for its whole length, if one is named, so that a top run started by
-# hand or from another clone that names the same file does not go beside it. The two top runs of
-# make signoff go side by side.
-SIGNOFF_TOP_LOCK ?=
+# A top run holds this lock file for its whole length, so that the two top runs of make signoff take
+# turns, and a top run started by hand or from another clone that names the same file waits too. Side
+# by side they peaked at 45 GB of the machine's 47 GB, and the kernel killed B0's (run M6).
+SIGNOFF_TOP_LOCK ?= build/signoff-top.lock
 
 .PHONY: signoff release signoff-slice signoff-top own-checks views signoff-graph signoff-verdicts
 .PHONY: build-a0-slice build-a0-top build-b0-slice build-b0-top
@@ -469,12 +469,10 @@ signoff-a0-top: signoff-a0-slice build-a0-top
 signoff-b0-slice: build-b0-slice
 	@$(call signoff_run,signoff/mcr_slice_b0.toml,$(B0_OUT)/mcr_slice,mcr_slice-b0)
 
-# A top run takes about three hours at the command's version 1.6d, most of it in its single-threaded
-# SDC audits and its DRC (runs S20 and M3), so the two top runs go side by side. Two top runs with the
-# own checks beside them took the machine's 47 GB (run M2, where the kernel killed A0's top run), and
-# so did two with only the flat timing beside them, in the first hour of B0's (run M3, where the
-# kernel killed the flat timing). So the own checks and the hand-off checks of both revisions wait for
-# both top runs.
+# A top run takes 65 to 80 minutes, most of it in its single-threaded SDC audits and its DRC. Two top
+# runs side by side took the machine's 47 GB with the own checks beside them (run M2) and alone (run
+# M6), so they take turns through SIGNOFF_TOP_LOCK, and the own checks and the hand-off checks of both
+# revisions wait for both top runs.
 signoff-b0-top: signoff-b0-slice build-b0-top
 	@$(call signoff_run,signoff/mcr_top_b0.toml,$(B0_OUT)/mcr_top,mcr_top-b0,$(SIGNOFF_TOP_LOCK),$(SIGNOFF_TOP_JOBS))
 

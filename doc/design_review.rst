@@ -526,7 +526,8 @@ never 12. The faults:
      - The section lists the change with its reason. A0's slice and top are laid out and signed off again,
        and B0 is made again from A0's new routed slice by its ECO. The models are not changed: a slice in
        them may release any copy it holds in any cycle, which includes the queue's order.
-     - The sign-off runs of all four configurations (runs table)
+     - Release run M6: A0's slice, B0's slice and A0's top SIGNOFF PASS; B0's top was killed for memory
+       there and run again alone (runs table)
 
 Review of the slice clock pins
 ------------------------------
@@ -555,7 +556,7 @@ band's own paths held. The faults:
        allowance is counted (485 = 410 + 45 + 30), so the targets would have to agree within 7 ps.
      - The flow already takes one target for all eight pins, over the 342 top registers that meet any
        slice pin; the plan now says so. That set's mean lies 5 ps before the mean of all the top's
-       registers, from which the top's budgets count (410.1 against 415.5 ps at SS in run F7).
+       registers, from which the top's budgets count (410.1 against 415.5 ps at SS in the flow of run F7).
      - make flat-timing: skew of each slice to the band and to its neighbours at SS and FF
    * - DR-54
      - medium
@@ -563,8 +564,8 @@ band's own paths held. The faults:
        do not share are about 268 ps long on each side, and 5% OCV on them with half a delay buffer of
        error uses 28 of the 30 ps.
      - Not changed in the method. The flat check measures the mean of early and late arrival at the port
-       registers, and times every crossing path with the derates; the worst skew in run F7 was +15.2 ps at
-       SS and +11.9 ps at FF, and the crossing paths met setup and hold.
+       registers, and times every crossing path with the derates; the worst skew in release run M6 was
+       +17.0 ps at SS and -13.8 ps at FF, and the crossing paths met setup and hold.
      - make flat-timing, both corners and modes
    * - DR-55
      - medium
@@ -578,4 +579,4 @@ band's own paths held. The faults:
        latency in every slice alike, and the FF corner is not steered, so neither shows at the pin.
      - Not changed in the flow. Flat timing reads each slice's own netlist and parasitics behind the
        top's wires, so it sees the latency at the real edge and at FF.
-     - make flat-timing at FF (worst skew +11.9 ps in run F7)
+     - make flat-timing at FF (worst skew -13.8 ps in run M6)

@@ -290,37 +290,39 @@ Address                              Contents                                   
 Figures of the final runs
 -------------------------
 
-Each figure names the run that gave it. The runs are whole sign-off runs of the layouts with the
-launch's release queue, one a configuration (``runs/S21.rst``); no release run was made of them, and B0's
-two configurations are open (the README, section "Status"). The outline goals are 19,900 um2 for the
-slice and 202,000 um2 for the top.
+Each figure names the run that gave it. M6 is the release run of commit 8239279 (``runs/S27.rst``).
+B0's top had no verdict there, because the kernel killed its run for memory, so its timing and power
+come from the partial record run S28 on the same layout (the README, section "Status"). The outline goals
+are 19,900 um2 for the slice and 202,000 um2 for the top.
 
 =============================  ==================  ==================  ==================  ==================
 Figure                         A0 slice            B0 slice            A0 top              B0 top
 =============================  ==================  ==================  ==================  ==================
-Sign-off verdict               PASS (S21)          OPEN (S24)          PASS (S25)           OPEN (S26)
-Setup slack, SS (0.909 ns)     +25.2 ps (S21)      +24.7 ps (S24)      +44.6 ps (S25)          +44.6 ps (S26)
-Hold slack, FF                 +3.7 ps (S21)       +4.3 ps (S24)       +9.3 ps (S25)          +9.3 ps (S26)
-Die area                       19,323 um2 (S21)    19,323 um2 (S24)    196,377 um2 (S25)   196,377 um2 (S26)
-Power at the workload (TT)     64.3 mW (S21)       64.3 mW (S24)       525.1 mW (S25)          525.1 mW (S26)
-Static IR drop, worst rail     0.244% (S21)        0.244% (S24)        1.363% (S25)         1.363% (S26)
+Sign-off verdict               PASS (M6)           PASS (M6)           PASS (M6)           none (M6)
+Setup slack, SS (0.909 ns)     +25.2 ps (M6)       +24.7 ps (M6)       +46.0 ps (M6)       +46.0 ps (S28)
+Hold slack, FF                 +3.7 ps (M6)        +4.3 ps (M6)        +8.5 ps (M6)        +8.5 ps (S28)
+Die area                       19,323 um2 (M6)     19,323 um2 (M6)     196,377 um2 (M6)    196,377 um2 (S28)
+Power at the workload (TT)     64.3 mW (M6)        64.3 mW (M6)        524.9 mW (M6)       524.9 mW (S28)
+Static IR drop, worst rail     0.244% (M6)         0.244% (M6)         1.363% (M6)         not run
 =============================  ==================  ==================  ==================  ==================
 
-Flat timing across the hierarchy, with the slice netlist and SPEF of the revision in all eight places:
+Flat timing across the hierarchy, with the slice netlist and SPEF of the revision in all eight places (M6):
 
 ======  ======  ===============  ===============  ===============  ===============  =================
 Mode    Corner  A0 setup         A0 hold          B0 setup         B0 hold          Worst skew A0/B0
 ======  ======  ===============  ===============  ===============  ===============  =================
-func    SS      +44.6 ps         +21.8 ps         +44.6 ps         +21.9 ps         -33.2 / -33.1 ps
-func    FF      +212.9 ps        +6.4 ps          +213.6 ps        +6.4 ps          +23.1 / +23.1 ps
-shift   SS      +697.4 ps        +25.4 ps         +697.4 ps        +25.4 ps         -32.9 / -32.9 ps
-shift   FF      +777.6 ps        +7.2 ps          +777.6 ps        +7.2 ps          +23.1 / +23.1 ps
+func    SS      +46.0 ps         +21.8 ps         +46.0 ps         +21.9 ps         +17.0 / +17.1 ps
+func    FF      +223.8 ps        +6.4 ps          +224.0 ps        +6.4 ps          -13.8 / -13.8 ps
+shift   SS      +679.4 ps        +25.4 ps         +678.9 ps        +25.4 ps         +16.9 / +16.9 ps
+shift   FF      +758.3 ps        +7.2 ps          +758.3 ps        +7.2 ps          -13.8 / -13.8 ps
 ======  ======  ===============  ===============  ===============  ===============  =================
 
 The allowance for the skew between a slice's port registers and those of the band or of its neighbours
-is 30 ps, and it is not met. At SS slice 0's port registers are clocked 33.2 ps before slice 1's, and
-slice 2's 30.4 ps after the band's (own checks on S25 and S26). The chip's flat timing should read the
-skew of the delivered views and netlists, not this allowance.
+is 30 ps. The worst is slice 7 against its neighbours at SS (+17.0 ps) and slice 4 at FF. The top steers
+each slice's clock pin to one target arrival at SS, so a chip that replaces the top's tree must keep the
+slices' pins within a few ps of each other and of the band's registers, less the slice's 199 ps of
+latency to its port registers. The chip's flat timing should read the skew of the delivered views and
+netlists.
 
 Make targets
 ------------

@@ -87,3 +87,12 @@ S26, ``runs/S21.rst``); no release run followed. Three things did not close in t
   slice's port registers 30 to 36 ps from those of the band or of a neighbour, against 30 ps. Flat setup
   and hold pass.
 - Two top runs side by side ran out of memory once, so A0's top was run again alone.
+
+The next round mended the first two (``runs/S27.rst``). B0's synthesis now follows the operator choices
+of A0's synthesis, since the two had kept builds of different efforts, and the equiv check of B0's slice
+passes. The top steers each slice clock pin to one target through delay buffers, which the route and ECO
+stages set again on extracted wires, and flat timing reads at most 17.1 ps of port-register skew. The
+release run M6 (commit 8239279, 115 minutes) gave SIGNOFF PASS for A0's slice, B0's slice and A0's top
+under the release bars. The kernel killed B0's top run for memory beside A0's (45.2 GB in use), as in
+S25, so M6 is not a release; B0's top was run again alone in the same clone, and the make graph now lets
+the two top runs take turns.

@@ -80,3 +80,11 @@ F4,mcr_top,flat timing on S21 and the first top on the new slice views (tree ske
 F5,mcr_top,flat timing on S21 and the top of commit 789a5f6 (tree skew limit 82 ps),44.6,0.0,6.4,,,,,FAIL: skew slice 0 to its neighbour -33.2 ps and slice 2 to the band +30.4 ps against 30; setup and hold pass
 S26,mcr_top,whole sign-off run of mcr_top-b0 with --record (commit 689bace),44.6,0.0,9.3,,0,40362,4974.3,SIGNOFF OPEN: 28 passed; open: levels (follows mcr_slice-b0); goals pass; 525.07 mW; IR 1.363%
 S25,mcr_top,whole sign-off run of mcr_top with --record (commit 689bace; alone after the first try beside S26 was killed for memory),44.6,0.0,9.3,,0,40362,4974.3,SIGNOFF PASS; 29 checks; goals pass; 525.07 mW; IR 1.363%; mutants 29 of 30 and 18 of 20; 76 min
+F6,mcr_top,flat timing on S21's slice and a scratch top whose tree step alone steered the slice clock pins (flow SPEF),45.8,0.0,6.4,,,,,FAIL: skew of slices 2 3 5 and 6 to the band +30.4 to +42.8 ps; pins +12.6 to +40.7 ps from the target on the routed wires
+F7,mcr_top,flat timing on S21's slice and a scratch top with the delay buffers set again in the route and ECO stages (flow SPEF),31.3,0.0,6.4,,,,,PASS at SS and FF in both modes; worst skew +15.2 ps (slice 7 against its neighbours at SS); +11.9 ps at FF
+S27,mcr_top,sign-off run of mcr_top --only slack power routing size placement with --record (commit 06ec015),46.0,0.0,8.5,,,39574,4913.6,5 checks pass; renewed the record row but for power (10.46 mW without slice power; S25's 525.07 mW kept)
+S28,mcr_top,sign-off run of mcr_top-b0 --only slack power routing size placement with --record (commit 06ec015),46.0,0.0,8.5,,,39574,4913.6,5 checks pass; renewed the record row; 524.87 mW
+M6,mcr_slice,release run of mcr_slice (make release; clean clone; commit 8239279),25.2,0.0,3.7,,0,40806,7417.9,SIGNOFF PASS under the release bars; 28 checks; lock N/A outside the checkout's parent
+M6,mcr_slice,release run of mcr_slice-b0 (make release; clean clone; commit 8239279),24.7,0.0,4.3,,0,40806,7417.9,SIGNOFF PASS under the release bars; 29 checks; equiv passes
+M6,mcr_top,release run of mcr_top (make release; clean clone; commit 8239279),46.0,0.0,8.5,,0,39574,4913.6,SIGNOFF PASS under the release bars; 29 checks; goals and record pass; 524.86 mW; IR 1.363%; flat skew +17.0 ps
+M6,mcr_top,release run of mcr_top-b0 (make release; clean clone; commit 8239279),,,,,,,,killed by the kernel for memory beside A0's top run (45.2 GB); run again alone from 12:05
