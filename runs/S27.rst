@@ -130,7 +130,10 @@ The worst skew is slice 7 against its neighbours at SS (the band: +4.3 ps) and s
 33.2 ps in F5. Spares: 2.53% of the slice's cell area and 4.00% of the top's, 24.23 um at worst. IR
 split: 1.602% on VDD and 1.534% on VSS over both levels.
 
-B0's top was then run again alone in the same clone, with the release bars, from 12:05
-(``signoff run signoff/mcr_top_b0.toml -j 8 --release``); its result is in the README. The make graph
+B0's top was then run again alone in the same clone, with the release bars, from 12:05 to 13:07
+(``signoff run signoff/mcr_top_b0.toml -j 8 --release``, run M6b): ``SIGNOFF PASS mcr_top-b0: 29 passed;
+not applicable: lock, frozen, antenna, rebuilt, faults``, with setup +46.0 ps, hold +8.5 ps and 524.87 mW.
+``make check-ir-split-b0`` then passed (1.602% / 1.534%). The hand-off SDC check of B0 and B0's top
+hand-off folder were not run again before landing. The make graph
 now lets the two top runs take turns through a lock file, so that ``make signoff`` does not need two
 top runs' memory at once.
