@@ -133,7 +133,7 @@ split: 1.602% on VDD and 1.534% on VSS over both levels.
 B0's top was then run again alone in the same clone, with the release bars, from 12:05 to 13:07
 (``signoff run signoff/mcr_top_b0.toml -j 8 --release``, run M6b): ``SIGNOFF PASS mcr_top-b0: 29 passed;
 not applicable: lock, frozen, antenna, rebuilt, faults``, with setup +46.0 ps, hold +8.5 ps and 524.87 mW.
-``make check-ir-split-b0`` then passed (1.602% / 1.534%). The hand-off SDC check of B0 and B0's top
-hand-off folder were not run again before landing. The make graph
+``make check-ir-split-b0`` (1.602% / 1.534%) and ``make check-handoff-sdc-B0`` (PASS at both levels)
+then passed. B0's top hand-off folder was not made again. The make graph
 now lets the two top runs take turns through a lock file, so that ``make signoff`` does not need two
 top runs' memory at once.
