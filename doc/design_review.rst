@@ -526,8 +526,7 @@ never 12. The faults:
      - The section lists the change with its reason. A0's slice and top are laid out and signed off again,
        and B0 is made again from A0's new routed slice by its ECO. The models are not changed: a slice in
        them may release any copy it holds in any cycle, which includes the queue's order.
-     - Release run M6: A0's slice, B0's slice and A0's top SIGNOFF PASS; B0's top was killed for memory
-       there and run again alone (runs table)
+     - Release run M7: all four configurations SIGNOFF PASS under the release bars in one make release
 
 Review of the slice clock pins
 ------------------------------
@@ -564,7 +563,7 @@ band's own paths held. The faults:
        do not share are about 268 ps long on each side, and 5% OCV on them with half a delay buffer of
        error uses 28 of the 30 ps.
      - Not changed in the method. The flat check measures the mean of early and late arrival at the port
-       registers, and times every crossing path with the derates; the worst skew in release run M6 was
+       registers, and times every crossing path with the derates; the worst skew in release run M7 was
        +17.0 ps at SS and -13.8 ps at FF, and the crossing paths met setup and hold.
      - make flat-timing, both corners and modes
    * - DR-55
@@ -579,4 +578,4 @@ band's own paths held. The faults:
        latency in every slice alike, and the FF corner is not steered, so neither shows at the pin.
      - Not changed in the flow. Flat timing reads each slice's own netlist and parasitics behind the
        top's wires, so it sees the latency at the real edge and at FF.
-     - make flat-timing at FF (worst skew -13.8 ps in run M6)
+     - make flat-timing at FF (worst skew -13.8 ps in run M7)

@@ -290,23 +290,21 @@ Address                              Contents                                   
 Figures of the final runs
 -------------------------
 
-Each figure names the run that gave it. M6 is the release run of commit 8239279 (``runs/S27.rst``).
-B0's top had no verdict there, because the kernel killed its run for memory, so its timing and power
-come from the partial record run S28 on the same layout (the README, section "Status"). The outline goals
-are 19,900 um2 for the slice and 202,000 um2 for the top.
+Each figure names the run that gave it. M7 is the release run of release 1.2, commit c70069f
+(``runs/M7.rst``). The outline goals are 19,900 um2 for the slice and 202,000 um2 for the top.
 
 =============================  ==================  ==================  ==================  ==================
 Figure                         A0 slice            B0 slice            A0 top              B0 top
 =============================  ==================  ==================  ==================  ==================
-Sign-off verdict               PASS (M6)           PASS (M6)           PASS (M6)           none (M6)
-Setup slack, SS (0.909 ns)     +25.2 ps (M6)       +24.7 ps (M6)       +46.0 ps (M6)       +46.0 ps (S28)
-Hold slack, FF                 +3.7 ps (M6)        +4.3 ps (M6)        +8.5 ps (M6)        +8.5 ps (S28)
-Die area                       19,323 um2 (M6)     19,323 um2 (M6)     196,377 um2 (M6)    196,377 um2 (S28)
-Power at the workload (TT)     64.3 mW (M6)        64.3 mW (M6)        524.9 mW (M6)       524.9 mW (S28)
-Static IR drop, worst rail     0.244% (M6)         0.244% (M6)         1.363% (M6)         not run
+Sign-off verdict               PASS (M7)           PASS (M7)           PASS (M7)           PASS (M7)
+Setup slack, SS (0.909 ns)     +25.2 ps (M7)       +24.7 ps (M7)       +46.0 ps (M7)       +46.0 ps (M7)
+Hold slack, FF                 +3.7 ps (M7)        +4.3 ps (M7)        +8.5 ps (M7)        +8.5 ps (M7)
+Die area                       19,323 um2 (M7)     19,323 um2 (M7)     196,377 um2 (M7)    196,377 um2 (M7)
+Power at the workload (TT)     64.3 mW (M7)        64.3 mW (M7)        524.9 mW (M7)       524.9 mW (M7)
+Static IR drop, worst rail     0.244% (M7)         0.244% (M7)         1.363% (M7)         1.363% (M7)
 =============================  ==================  ==================  ==================  ==================
 
-Flat timing across the hierarchy, with the slice netlist and SPEF of the revision in all eight places (M6):
+Flat timing across the hierarchy, with the slice netlist and SPEF of the revision in all eight places (M7):
 
 ======  ======  ===============  ===============  ===============  ===============  =================
 Mode    Corner  A0 setup         A0 hold          B0 setup         B0 hold          Worst skew A0/B0

@@ -96,3 +96,13 @@ release run M6 (commit 8239279, 115 minutes) gave SIGNOFF PASS for A0's slice, B
 under the release bars. The kernel killed B0's top run for memory beside A0's (45.2 GB in use), as in
 S25, so M6 is not a release; B0's top was run again alone in the same clone, and the make graph now lets
 the two top runs take turns.
+
+Release 1.2
+-----------
+
+Release 1.2 stands at commit c70069f. Its release run is M7 (``runs/M7.rst``), ``make release THREADS=8``
+in a fresh clone beside the working checkout with an empty ``build/``: 214 minutes, exit status 0, and
+``git status`` clean after it. The two top runs took turns through the top lock (67 and 78 minutes), and
+memory peaked at 35.4 GB, during the builds. All four configurations said SIGNOFF PASS under the release
+bars (29, 30, 30 and 30 checks, ``lock`` among them), every own and hand-off check passed, and the last
+line said the design is signed off. Its figures, pictures and flat-timing tables equal M6's.

@@ -89,3 +89,7 @@ M6,mcr_slice,release run of mcr_slice-b0 (make release; clean clone; commit 8239
 M6,mcr_top,release run of mcr_top (make release; clean clone; commit 8239279),46.0,0.0,8.5,,0,39574,4913.6,SIGNOFF PASS under the release bars; 29 checks; goals and record pass; 524.86 mW; IR 1.363%; flat skew +17.0 ps
 M6,mcr_top,release run of mcr_top-b0 (make release; clean clone; commit 8239279),,,,,,,,killed by the kernel for memory beside A0's top run (45.2 GB); run again alone from 12:05
 M6b,mcr_top,release-bar run of mcr_top-b0 alone in M6's clone after M6 (commit 8239279),46.0,0.0,8.5,,0,39574,4913.6,SIGNOFF PASS under the release bars; 29 checks; levels and record pass; 524.87 mW; 62 min; check-ir-split-b0 then passed
+M7,mcr_slice,release run of mcr_slice (make release; clean clone beside the checkout; commit c70069f),25.2,0.0,3.7,,0,40806,7417.9,SIGNOFF PASS under the release bars; 29 checks; lock passes; 47 min
+M7,mcr_slice,release run of mcr_slice-b0 (make release; clean clone beside the checkout; commit c70069f),24.7,0.0,4.3,,0,40806,7417.9,SIGNOFF PASS under the release bars; 30 checks; frozen and equiv pass; 47 min
+M7,mcr_top,release run of mcr_top (make release; clean clone beside the checkout; commit c70069f),46.0,0.0,8.5,,0,39574,4913.6,SIGNOFF PASS under the release bars; 30 checks; levels goals and record pass; 524.86 mW; IR 1.363%; flat skew +17.0 ps; 67 min
+M7,mcr_top,release run of mcr_top-b0 (make release; clean clone beside the checkout; commit c70069f),46.0,0.0,8.5,,0,39574,4913.6,SIGNOFF PASS under the release bars; 30 checks; levels goals and record pass; 524.87 mW; 78 min after A0's top (top lock); every own and hand-off check passed; release 1.2
